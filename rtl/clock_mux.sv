@@ -1,0 +1,12 @@
+// Clock-root select between the functional clock and a shift phase.
+module clock_mux (
+  input  logic clk_functional,
+  input  logic clk_shift,
+  input  logic select_shift,
+  output logic clk_out
+);
+
+  // The select changes only while both clocks are stopped low, so a plain mux cannot glitch.
+  assign clk_out = select_shift ? clk_shift : clk_functional;
+
+endmodule
