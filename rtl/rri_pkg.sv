@@ -8,7 +8,6 @@ package rri_pkg;
 
   // REPLY AND SLOT
   parameter int REPLY_BITS = 320;
-  parameter int HEADER_LSB = 288;       // header is reply[319:288]
   parameter int DIRECTION_BIT = 288;    // header bit 0 picks the D2D port
   parameter int OWNER_BITS = 2;
 

@@ -1,6 +1,7 @@
 // One 128x64 register-file macro with its memory BIST port and compare.
 module sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        reset,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -45,7 +46,10 @@ module sram_1r1w_128x64 (
 
   // BIST COMPARE
   always_ff @(posedge clk) begin
-    bist_mismatch <= bist_compare && (read_data != bist_expect_data);
+    if (reset)
+      bist_mismatch <= 1'b0;
+    else
+      bist_mismatch <= bist_compare && (read_data != bist_expect_data);
   end
 
 endmodule

@@ -15,33 +15,18 @@ module fakeregfile_128x64 (
 
   // PLANTED FAULT
   // +sram_fault=TEXT holds bit 0 of word 5 at one in every instance whose path contains TEXT.
-  reg        faulty;
-  reg [8*256-1:0] fault_text;
-  reg [8*256-1:0] own_path;
-  integer    text_length;
-  integer    path_length;
-  integer    start;
-  integer    index;
-  reg        equal;
+  reg    faulty;
+  string fault_text;
+  string own_path;
+  integer start;
 
   initial begin
     faulty = 1'b0;
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       own_path = $sformatf("%m");
-      text_length = 0;
-      while (text_length < 256 && fault_text[8*text_length +: 8] != 8'd0)
-        text_length = text_length + 1;
-      path_length = 0;
-      while (path_length < 256 && own_path[8*path_length +: 8] != 8'd0)
-        path_length = path_length + 1;
-      for (start = 0; start + text_length <= path_length; start = start + 1) begin
-        equal = 1'b1;
-        for (index = 0; index < text_length; index = index + 1)
-          if (own_path[8*(start + index) +: 8] != fault_text[8*index +: 8])
-            equal = 1'b0;
-        if (equal && text_length > 0)
+      for (start = 0; start + fault_text.len() <= own_path.len(); start = start + 1)
+        if (fault_text.len() > 0 && own_path.substr(start, start + fault_text.len() - 1) == fault_text)
           faulty = 1'b1;
-      end
     end
   end
 

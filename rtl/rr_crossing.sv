@@ -1,0 +1,93 @@
+// Four-phase handshake that copies register-ring settings into clk and status back.
+module rr_crossing #(
+  parameter int SETTING_BITS = 8,
+  parameter int STATUS_BITS = 8,
+  parameter logic [SETTING_BITS-1:0] SETTING_RESET = '0
+) (
+  input  logic                    rr_clk,
+  input  logic                    rr_reset,
+  input  logic [SETTING_BITS-1:0] rr_settings,
+  output logic [STATUS_BITS-1:0]  rr_status,
+  input  logic                    clk,
+  input  logic                    reset,
+  output logic [SETTING_BITS-1:0] settings,
+  output logic                    settings_valid,
+  input  logic [STATUS_BITS-1:0]  status
+);
+
+  logic                    request;
+  logic                    request_sync;
+  logic                    acknowledge;
+  logic                    acknowledge_sync;
+  logic [SETTING_BITS-1:0] settings_hold;
+  logic [STATUS_BITS-1:0]  status_hold;
+
+  // RR_CLK SIDE
+  logic round_start;
+  logic round_finish;
+
+  sync_2ff u_acknowledge_sync (
+    .clk   (rr_clk),
+    .reset (rr_reset),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  assign round_start = !request && !acknowledge_sync;
+  assign round_finish = request && acknowledge_sync;
+
+  always_ff @(posedge rr_clk) begin
+    if (rr_reset) begin
+      request <= 1'b0;
+      rr_status <= '0;
+    end else if (round_start) begin
+      request <= 1'b1;
+    end else if (round_finish) begin
+      request <= 1'b0;
+      rr_status <= status_hold;
+    end
+  end
+
+  // The hold word is reset only while no request is out, so a reset never moves it under a
+  // capture in clk. A request that a reset drops leaves the clk synchronizer within three clk
+  // cycles, well inside the rr_clk period before the word can change.
+  always_ff @(posedge rr_clk) begin
+    if (rr_reset && !request) begin
+      settings_hold <= SETTING_RESET;
+    end else if (!rr_reset && round_start) begin
+      settings_hold <= rr_settings;
+    end
+  end
+
+  // CLK SIDE
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+      settings <= SETTING_RESET;
+      settings_valid <= 1'b0;
+    end else if (request_sync && !acknowledge) begin
+      acknowledge <= 1'b1;
+      settings <= settings_hold;
+      settings_valid <= 1'b1;
+    end else if (!request_sync && acknowledge) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // Status is held while a request is seen, for the same reason as the hold word.
+  always_ff @(posedge clk) begin
+    if (reset && !request_sync) begin
+      status_hold <= '0;
+    end else if (!reset && request_sync && !acknowledge) begin
+      status_hold <= status;
+    end
+  end
+
+endmodule
