@@ -319,9 +319,7 @@ module rri_top #(
   logic [STOPS:0][2*RING_LANES-1:0]    ring_owner;
 
   // STOPS
-  rri_stop #(
-    .LANES (LANES)
-  ) u_stop0 (
+  rri_stop u_stop0 (
     .clk            (stop_clk[0]),
     .rst_n          (!stop_reset[0]),
     .rr_clk         (stop_rr_clk[0]),
@@ -356,9 +354,7 @@ module rri_top #(
     .ring_out_owner (ring_owner[1])
   );
 
-  rri_stop #(
-    .LANES (LANES)
-  ) u_stop1 (
+  rri_stop u_stop1 (
     .clk            (stop_clk[1]),
     .rst_n          (!stop_reset[1]),
     .rr_clk         (stop_rr_clk[1]),
@@ -393,9 +389,7 @@ module rri_top #(
     .ring_out_owner (ring_owner[2])
   );
 
-  rri_stop #(
-    .LANES (LANES)
-  ) u_stop2 (
+  rri_stop u_stop2 (
     .clk            (stop_clk[2]),
     .rst_n          (!stop_reset[2]),
     .rr_clk         (stop_rr_clk[2]),
@@ -430,9 +424,7 @@ module rri_top #(
     .ring_out_owner (ring_owner[3])
   );
 
-  rri_stop #(
-    .LANES (LANES)
-  ) u_stop3 (
+  rri_stop u_stop3 (
     .clk            (stop_clk[3]),
     .rst_n          (!stop_reset[3]),
     .rr_clk         (stop_rr_clk[3]),
