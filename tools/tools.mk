@@ -1,0 +1,29 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_THREADS := 8
+PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Pictures and the floorplan check run in plain OpenROAD, which cannot read the
+# place-and-route tool's databases, so both read the stage's DEF.
+OPENROAD := openroad
+OPENROAD_THREADS := 4
+OPENROAD_CMD = $(OPENROAD) -no_init -no_splash -exit -threads $(OPENROAD_THREADS)
+OPENROAD_PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD)
+
+# SIMULATION
+SIM := poppy
+SIM_THREADS := 4
+SIM_CMD = $(SIM) sim
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_CMD = tools/equiv.sh
+
+export SYNTH_THREADS PNR_THREADS OPENROAD_THREADS SIM_THREADS EQUIV_THREADS
