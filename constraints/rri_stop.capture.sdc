@@ -1,0 +1,5 @@
+set mode capture
+set test_mode 1
+set scan_en 0
+set mbist_en 0
+source constraints/rri_stop.common.sdc

@@ -1,0 +1,112 @@
+LEVELS += rri_stop
+CHECKS += check-floorplan
+
+STOP_BUILD := $(BUILD)/rri_stop
+STOP_FLOW := flow/rri_stop
+STOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STOP_SDC := constraints/rri_stop.func.sdc
+STOP_SDC_FILES := $(wildcard constraints/rri_stop.*.sdc)
+STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place
+STOP_SCRIPT_1_floorplan := floorplan.tcl
+STOP_SCRIPT_2_macros := macros.tcl
+STOP_SCRIPT_3_grid := grid.tcl
+STOP_SCRIPT_4_pins := pins.tcl
+STOP_SCRIPT_5_scan := scan.tcl
+STOP_SCRIPT_6_place := place.tcl
+
+# Views (LEF and Liberty) come from the furthest stage that the flow runs. Before
+# that exists, name an earlier one: make views-rri_stop STOP_VIEW_STAGE=4_pins
+STOP_VIEW_STAGE ?= 6_place
+STOP_CORNERS := SS TT FF
+
+.PHONY: synth-rri_stop place-rri_stop views-rri_stop picture-rri_stop equiv-rri_stop check-floorplan check-floorplan-rri_stop clean-rri_stop
+synth-rri_stop: $(STOP_BUILD)/synth.v
+place-rri_stop: $(STOP_BUILD)/6_place.odb picture-rri_stop
+views-rri_stop: $(STOP_BUILD)/rri_stop.lef $(STOP_CORNERS:%=$(STOP_BUILD)/rri_stop_%.lib)
+picture-rri_stop: $(STOP_BUILD)/rri_stop.png
+check-floorplan: check-floorplan-rri_stop
+clean-rri_stop:
+	rm -rf $(STOP_BUILD)
+
+# SYNTHESIS
+$(STOP_BUILD)/synth.sum: $(STOP_RTL) $(STOP_SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $(SYNTH_THREADS))
+
+$(STOP_BUILD)/synth.v: $(STOP_BUILD)/synth.sum
+	@mkdir -p $(STOP_BUILD)/reports $(STOP_BUILD)/logs
+	@echo "synthesis of rri_stop"
+	DESIGN=rri_stop RTL_FILES="$(STOP_RTL)" SDC_FILE=$(STOP_SDC) \
+	LIB_FILES="$(SS_LIB_FILES)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	REPORT_DIR=$(STOP_BUILD)/reports STAGES_DIR=$(STOP_BUILD)/synth_stages NETLIST=$@ \
+	$(SYNTH_CMD) > $(STOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(STOP_BUILD)/logs/synth.log || true
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own .odb and
+# .def, so a run restarts from the first stage whose inputs changed.
+
+define stop_stage
+$(STOP_BUILD)/$(1).sum: $(2) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) $(STOP_FLOW)/open.tcl $(STOP_SDC_FILES) FORCE
+	$$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $(PNR_THREADS))
+
+$(STOP_BUILD)/$(1).odb: $(STOP_BUILD)/$(1).sum
+	@mkdir -p $(STOP_BUILD)/reports $(STOP_BUILD)/logs
+	@echo "layout stage $(1) of rri_stop"
+	DESIGN=rri_stop STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(STOP_BUILD)/$(1) SDC_FILE=$(STOP_SDC) \
+	LIB_FILES="$(SS_LIB_FILES)" REPORT_DIR=$(STOP_BUILD)/reports \
+	$(PNR_CMD) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) > $(STOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(STOP_BUILD)/logs/$(1).log; exit 1; }
+	@test -s $(STOP_BUILD)/$(1).def
+endef
+$(eval $(call stop_stage,1_floorplan,$(STOP_BUILD)/synth.v))
+$(eval $(call stop_stage,2_macros,$(STOP_BUILD)/1_floorplan.odb))
+$(eval $(call stop_stage,3_grid,$(STOP_BUILD)/2_macros.odb))
+$(eval $(call stop_stage,4_pins,$(STOP_BUILD)/3_grid.odb))
+$(eval $(call stop_stage,5_scan,$(STOP_BUILD)/4_pins.odb))
+$(eval $(call stop_stage,6_place,$(STOP_BUILD)/5_scan.odb))
+
+# VIEWS
+# The views are timed from an SDC without set_driving_cell: the abstract would
+# otherwise count the port driver into every arc.
+$(STOP_BUILD)/views.sdc: $(STOP_SDC) constraints/rri_stop.common.sdc
+	@mkdir -p $(@D)
+	{ grep -v '^source constraints/rri_stop.common.sdc' $(STOP_SDC); grep -v 'set_driving_cell' constraints/rri_stop.common.sdc; } > $@
+
+$(STOP_BUILD)/rri_stop.lef: $(STOP_BUILD)/$(STOP_VIEW_STAGE).odb $(STOP_FLOW)/abstract.tcl
+	@mkdir -p $(STOP_BUILD)/logs
+	DESIGN=rri_stop STAGE_IN=$< VIEW=lef VIEW_OUT=$@ SDC_FILE=$(STOP_BUILD)/views.sdc LIB_FILES="$(SS_LIB_FILES)" \
+	$(PNR_CMD) $(STOP_FLOW)/abstract.tcl > $(STOP_BUILD)/logs/abstract_lef.log 2>&1 \
+	  || { tail -30 $(STOP_BUILD)/logs/abstract_lef.log; exit 1; }
+
+# One session a corner: with several corners loaded, every view would take the
+# slow corner's clock-to-output.
+$(STOP_BUILD)/rri_stop_%.lib: $(STOP_BUILD)/$(STOP_VIEW_STAGE).odb $(STOP_BUILD)/views.sdc $(STOP_FLOW)/abstract.tcl
+	@mkdir -p $(STOP_BUILD)/logs
+	DESIGN=rri_stop STAGE_IN=$< VIEW=lib VIEW_OUT=$@ CORNER=$* SDC_FILE=$(STOP_BUILD)/views.sdc \
+	LIB_FILES="$($*_LIB_FILES)" \
+	$(PNR_CMD) $(STOP_FLOW)/abstract.tcl > $(STOP_BUILD)/logs/abstract_$*.log 2>&1 \
+	  || { tail -30 $(STOP_BUILD)/logs/abstract_$*.log; exit 1; }
+
+# PICTURE AND FLOORPLAN CHECK
+STOP_PICTURE_STAGE ?= 6_place
+$(STOP_BUILD)/rri_stop.png: $(STOP_BUILD)/$(STOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
+	DEF_FILE=$(STOP_BUILD)/$(STOP_PICTURE_STAGE).def IMAGE=$@ \
+	$(OPENROAD_PICTURE_CMD) scripts/layout_picture.tcl > $(STOP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(STOP_BUILD)/logs/picture.log; exit 1; }
+	@test -s $@
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan held off.
+STOP_EQUIV_STAGE ?= 6_place
+equiv-rri_stop: $(STOP_BUILD)/$(STOP_EQUIV_STAGE).odb
+	@mkdir -p $(STOP_BUILD)/logs
+	DESIGN=rri_stop RTL_FILES="$(STOP_RTL)" LIB_FILES="$(SS_LIB_FILES)" \
+	NETLIST=$(STOP_BUILD)/$(STOP_EQUIV_STAGE).v EQUIV_DIR=$(STOP_BUILD)/equiv HINTS_DIR=$(STOP_BUILD)/synth_stages \
+	CLOCKS="clk rr_clk" CONSTANTS="scan_en=0" \
+	$(EQUIV_CMD) > $(STOP_BUILD)/logs/equiv.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/equiv.log; exit 1; }
+	@tail -3 $(STOP_BUILD)/logs/equiv.log
+
+STOP_CHECK_STAGE ?= 6_place
+check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb
+	DEF_FILE=$(STOP_BUILD)/$(STOP_CHECK_STAGE).def STAGE=$(STOP_CHECK_STAGE) \
+	$(OPENROAD_CMD) scripts/check_floorplan.tcl
