@@ -1,0 +1,15 @@
+# CONTINUOUS INTEGRATION
+# Each level's rules name the furthest stage that CI builds (ci-flow-LEVEL) and
+# the database that the early sign-off run reads (ci-database-LEVEL).
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+.PHONY: ci-flow-rri_stop ci-database-rri_stop ci-flow-rri_top ci-database-rri_top
+ci-flow-rri_stop: place-rri_stop
+ci-database-rri_stop:
+	@echo $(BUILD)/rri_stop/6_place.def
+ci-flow-rri_top: place-rri_top
+ci-database-rri_top:
+	@echo $(BUILD)/rri_top/6_place.def

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Runs every CI step, keeps going after a failure, and ends on one summary line.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+
+signoff_early() {
+  local level=$1
+  local database=$2
+  signoff run "signoff/$level.toml" --early "$database" --out "build/signoff-ci/$level-early" -j 4
+}
+
+# FUNCTION
+step lock signoff lock
+step function-rri_stop signoff run signoff/rri_stop.toml --only lock,design,bench,mutants --out build/signoff-ci/rri_stop-function -j 4
+step function-rri_top signoff run signoff/rri_top.toml --only lock,design,bench,mutants --out build/signoff-ci/rri_top-function -j 4
+step check-lanes make check-lanes
+step check-xprop make check-xprop
+
+# FLOW AT FULL SIZE
+step flow-rri_stop make ci-flow-rri_stop
+step early-rri_stop signoff_early rri_stop "$(make -s ci-database-rri_stop)"
+step floorplan-rri_stop make check-floorplan-rri_stop
+step equiv-rri_stop make equiv-rri_stop
+step flow-rri_top make ci-flow-rri_top
+step early-rri_top signoff_early rri_top "$(make -s ci-database-rri_top)"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "ci: failed steps:$failures"; exit 1; }
