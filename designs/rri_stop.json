@@ -72,7 +72,7 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_stop2",
+      "+test=mbist_fault +sram_fault=g_macro[0]",
       "+test=shift",
       "+test=random +seed=7"
     ],

@@ -539,10 +539,12 @@ There is no ready.
      - ``[15:0]``
      - Data bits ``[31:16]``.
 
-The nodes form one chain: ``rr_in``, the top node (node 0), ``u_stop0`` to
-``u_stop3`` (nodes 1 to 4), then ``rr_out``. Each node forwards every beat
-through one ``rr_clk`` register and the path has no other register, so a beat
-entering at ``rr_in`` leaves at ``rr_out`` exactly 5 ``rr_clk`` cycles later.
+The nodes form one chain: an input register at ``rr_in``, ``u_stop0`` to
+``u_stop3`` (nodes 1 to 4), the top node (node 0), then ``rr_out``. The input
+register and the top node sit in the west strip beside the register-ring
+ports. Each node forwards every beat through one ``rr_clk`` register, so a
+beat entering at ``rr_in`` leaves at ``rr_out`` exactly 6 ``rr_clk`` cycles
+later.
 
 - A node addressed by a write takes the data at beat 2 and forwards the frame
   unchanged.

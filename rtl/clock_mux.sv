@@ -1,4 +1,6 @@
 // Clock-root select between the functional clock and a shift phase.
+// Synthesis keeps each instance apart, because each one is placed at its own clock root.
+(* dont_touch = "true" *)
 module clock_mux (
   input  logic clk_functional,
   input  logic clk_shift,

@@ -267,10 +267,10 @@ module rri_top #(
     .rr_clk       (group3_rr_clk),
     .rr_reset     (node_rr_reset),
     .node_id      (3'd0),
-    .in_valid     (rr_in_valid),
-    .in_data      (rr_in_data),
-    .out_valid    (rr_chain_valid[0]),
-    .out_data     (rr_chain_data[0]),
+    .in_valid     (rr_chain_valid[STOPS]),
+    .in_data      (rr_chain_data[STOPS]),
+    .out_valid    (rr_out_valid),
+    .out_data     (rr_out_data),
     .write_strobe (rr_write_strobe),
     .address      (rr_address),
     .write_data   (rr_write_data),
@@ -307,8 +307,25 @@ module rri_top #(
     .status         ({mbist_status, overflow_count})
   );
 
-  assign rr_out_valid = rr_chain_valid[STOPS];
-  assign rr_out_data = rr_chain_data[STOPS];
+  // REGISTER RING PORTS
+  // The ports keep 0.5 ns of a 5 ns shift phase after their 4.5 ns budget, so
+  // both end on a register in the west strip: rr_in on this input register, and
+  // rr_out on the top node, which closes the ring after stop 3.
+  logic        rr_in_valid_q;
+  logic [15:0] rr_in_data_q;
+
+  always_ff @(posedge group3_rr_clk) begin
+    if (node_rr_reset) begin
+      rr_in_valid_q <= 1'b0;
+      rr_in_data_q <= '0;
+    end else begin
+      rr_in_valid_q <= rr_in_valid;
+      rr_in_data_q <= rr_in_data;
+    end
+  end
+
+  assign rr_chain_valid[0] = rr_in_valid_q;
+  assign rr_chain_data[0] = rr_in_data_q;
 
   // RING
   // Index k is the ring entering stop k; index STOPS leaves the last stop for the egress.

@@ -381,15 +381,29 @@ module rri_reference_model #(
     return 0;
   endfunction
 
-  // Engine k < 4 is the BIST of u_stopk, engine 4 the top's over both overflow queues.
+  // Engine k < 4 is the BIST of u_stopk, engine 4 the top's over both overflow queues. The macro model
+  // plants its fault wherever the text is part of the instance path, so every macro path is tried.
   function automatic bit engine_fails(int engine, string fault_text);
+    string path;
     if (fault_text.len() == 0)
       return 0;
-    if (engine < STOPS)
-      return text_contains($sformatf("dut.u_stop%0d", engine), fault_text)
-             || text_contains(fault_text, $sformatf("u_stop%0d", engine));
-    return text_contains("dut.u_overflow0", fault_text) || text_contains("dut.u_overflow1", fault_text)
-           || text_contains(fault_text, "u_overflow");
+    if (engine < STOPS) begin
+      for (int lane = 0; lane < 2 * LANES; lane++)
+        for (int macro = 0; macro < 5; macro++) begin
+          path = $sformatf("rri_top_tb.dut.u_stop%0d.g_lane[%0d].u_bank.g_macro[%0d].u_sram.u_macro", engine, lane,
+                           macro);
+          if (text_contains(path, fault_text))
+            return 1;
+        end
+      return 0;
+    end
+    for (int queue = 0; queue < 2; queue++)
+      for (int macro = 0; macro < 5; macro++) begin
+        path = $sformatf("rri_top_tb.dut.u_overflow%0d.g_macro[%0d].u_sram.u_macro", queue, macro);
+        if (text_contains(path, fault_text))
+          return 1;
+      end
+    return 0;
   endfunction
 
   function automatic logic [31:0] expected_mbist_register(string fault_text);

@@ -9,7 +9,7 @@ module rri_top_tb;
   localparam int CREDITS = 16;
   localparam int STOPS = 4;
   localparam int NODES = 5;
-  localparam int RR_LATENCY = NODES;        // one rr_clk register a node
+  localparam int RR_LATENCY = NODES + 1;    // input register and one rr_clk register a node
   localparam int RR_RESET_CYCLES = 8;       // shortest rr_rst_n
   localparam int RESET_CYCLES = 16;         // shortest rst_n
   localparam int FIRST_FRAME_WAIT = 8;      // rr_clk cycles from rr_rst_n rising to the first frame
@@ -642,6 +642,7 @@ module rri_top_tb;
   endtask
 
   task automatic test_reservation();
+    logic [7:0] release_senders [2] = '{8'hFC, 8'h3F};
     int counts [4];
     int earlier [STOPS];
     int window;
@@ -720,17 +721,22 @@ module rri_top_tb;
     drain(1000, "reservation light traffic");
     write_all_stops(1, 255);
     wait_settings();
-    set_traffic(100, 1);
-    slice_enable = 8'h3F;
-    wait_cycles(100);
-    measure_window(300);
-    $display("reservation: after light traffic d2d0 carried %0d replies in %0d cycles", u_model.window_replies[0],
-             u_model.window_cycles);
-    if (u_model.window_full_cycles[0] != u_model.window_cycles)
-      check_failed($sformatf("reservation: d2d0 below %0d replies a cycle in %0d of %0d cycles after held slots were due for release",
-                             LANES, u_model.window_cycles - u_model.window_full_cycles[0], u_model.window_cycles));
-    stop_traffic();
-    drain(4000, "reservation");
+
+    // A slot still held for a stop carries nothing for the others, so each window leaves out one end stop.
+    foreach (release_senders[index]) begin
+      set_traffic(100, 1);
+      slice_enable = release_senders[index];
+      wait_cycles(100);
+      measure_window(300);
+      $display("reservation: after light traffic, slices %02h sending, d2d0 carried %0d replies in %0d cycles",
+               release_senders[index], u_model.window_replies[0], u_model.window_cycles);
+      if (u_model.window_full_cycles[0] != u_model.window_cycles)
+        check_failed($sformatf("reservation: slices %02h sending, d2d0 below %0d replies a cycle in %0d of %0d cycles after held slots were due for release",
+                               release_senders[index], LANES, u_model.window_cycles - u_model.window_full_cycles[0],
+                               u_model.window_cycles));
+      stop_traffic();
+      drain(4000, "reservation");
+    end
   endtask
 
   // RUN: LANE ENABLE
