@@ -12,4 +12,4 @@ ci-database-rri_stop:
 	@echo $(BUILD)/rri_stop/6_place.def
 ci-flow-rri_top: place-rri_top
 ci-database-rri_top:
-	@echo $(BUILD)/rri_top/6_place.def
+	@echo $(BUILD)/rri_top/5_place.def

@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "rri_stop"
 lef = "build/rri_stop/rri_stop.lef"
 gds = "build/rri_stop/final.gds"
-lib = { slow = "build/rri_stop/rri_stop_ss.lib", typical = "build/rri_stop/rri_stop_tt.lib", fast = "build/rri_stop/rri_stop_ff.lib" }
+lib = { slow = "build/rri_stop/rri_stop_SS.lib", typical = "build/rri_stop/rri_stop_TT.lib", fast = "build/rri_stop/rri_stop_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,141 @@
+# CLOCKS
+if {$sdc_mode eq "shift"} {
+    create_clock -name test_clk -period 1250 [get_ports test_clk]
+
+    # Phase k is the clock gate on test_clk that counter bit k enables, so it passes the high half of
+    # test_clk periods 2k+1, 2k+5, ... as a clock of 5 ns. Each is created on the gate output because
+    # the tree builder cannot start a clock on the counter flop itself.
+    set gates [lmap gate [get_cells -hierarchical -filter {ref_name =~ ICG*} *] {get_full_name $gate}]
+    set phase_gates [lsort -dictionary [lsearch -all -inline $gates *shift_clock_gen*]]
+    foreach phase {0 1 2 3} {
+        set first [expr {2 * $phase + 1}]
+        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] \
+            -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [get_pins [lindex $phase_gates $phase]/GCLK]
+    }
+} else {
+    create_clock -name clk -period 909 [get_ports clk]
+    create_clock -name rr_clk -period 10000 [get_ports rr_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# The test controls are static within a mode, and the tester sets them with every clock stopped.
+# The layout stages leave them free, so that scan paths and the test nets are buffered and timed too.
+if {$sdc_mode ne "flow"} {
+    set mode_values [dict get {func {0 0 0} shift {1 1 0} capture {1 0 0} bist {0 0 1}} $sdc_mode]
+    foreach port {test_mode scan_en mbist_en} value $mode_values {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
+if {$sdc_mode eq "shift"} {
+    # Every clock root selects its phase in shift, and the tester holds clk and rr_clk low meanwhile.
+    set_case_analysis 0 [get_ports {clk rr_clk}]
+} elseif {$sdc_mode ne "flow"} {
+    # Outside shift test_clk rests low and the scan inputs are held low, so neither starts a path.
+    set_case_analysis 0 [get_ports test_clk]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The register-file macro has a typical view only, so it gets twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 20 [get_ports {d2d*_valid[*] d2d*_data[*]}]
+set_load 10 [get_ports {slice*_ready rr_out_valid rr_out_data[*] scan_out[*]}]
+
+# PORT CLOCKS
+# In shift every port takes the phase of the logic behind it: partition k and its slices on phase k,
+# D2D port d on egress group d, and the register ring on group 3, whose input register and node
+# sit beside its ports.
+source /opt/signoff/sdc.tcl
+
+if {$sdc_mode eq "shift"} {
+    set stop_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+    set d2d_clocks {shift_clk0 shift_clk1}
+    set ring_in_clock shift_clk3
+    set ring_out_clock shift_clk3
+} else {
+    set stop_clocks {clk clk clk clk}
+    set d2d_clocks {clk clk}
+    set ring_in_clock rr_clk
+    set ring_out_clock rr_clk
+}
+
+foreach clock [lsort -unique [concat $stop_clocks $d2d_clocks $ring_in_clock $ring_out_clock]] {
+    set outside($clock) [at_mean_arrival $clock]
+}
+
+# SLICE PORTS
+foreach stop {0 1 2 3} {
+    set slices [list slice[expr {2 * $stop}]_* slice[expr {2 * $stop + 1}]_*]
+    set clock [lindex $stop_clocks $stop]
+    set inputs [get_ports -filter {direction == input} $slices]
+    set outputs [get_ports -filter {direction == output} $slices]
+    set_input_delay {*}$outside($clock) -max 364 $inputs
+    set_input_delay {*}$outside($clock) -min 0 $inputs
+    set_output_delay {*}$outside($clock) -max 364 $outputs
+    set_output_delay {*}$outside($clock) -min 0 $outputs
+}
+
+# D2D PORTS
+foreach direction {0 1} {
+    set clock [lindex $d2d_clocks $direction]
+    set credits [get_ports d2d${direction}_credit[*]]
+    set outputs [get_ports [list d2d${direction}_valid[*] d2d${direction}_data[*]]]
+    set_input_delay {*}$outside($clock) -max 455 $credits
+    set_input_delay {*}$outside($clock) -min 0 $credits
+    set_output_delay {*}$outside($clock) -max 455 $outputs
+    set_output_delay {*}$outside($clock) -min 0 $outputs
+}
+
+# REGISTER RING PORTS
+set ring_inputs [get_ports {rr_in_valid rr_in_data[*]}]
+set ring_outputs [get_ports {rr_out_valid rr_out_data[*]}]
+set_input_delay {*}$outside($ring_in_clock) -max 4500 $ring_inputs
+set_input_delay {*}$outside($ring_in_clock) -min 0 $ring_inputs
+set_output_delay {*}$outside($ring_out_clock) -max 4500 $ring_outputs
+set_output_delay {*}$outside($ring_out_clock) -min 0 $ring_outputs
+
+# SCAN PORTS
+# Chain 8k+j runs through top group k and partition k, all on phase k.
+if {$sdc_mode eq "shift"} {
+    foreach stop {0 1 2 3} {
+        set clock [lindex $stop_clocks $stop]
+        set chains [lmap chain {0 1 2 3 4 5 6 7} {expr {8 * $stop + $chain}}]
+        set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+        set scan_outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+        set_input_delay {*}$outside($clock) -max 2000 $scan_inputs
+        set_input_delay {*}$outside($clock) -min 0 $scan_inputs
+        set_output_delay {*}$outside($clock) -max 2000 $scan_outputs
+        set_output_delay {*}$outside($clock) -min 0 $scan_outputs
+    }
+}
+
+# RESETS
+# rst_n and rr_rst_n are asynchronous and reach only their synchronizers, so their paths are
+# bounded to one clk period and have no hold check.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n rr_rst_n}]
+set_false_path -hold -from [get_ports {rst_n rr_rst_n}]
+
+# CLOCK CROSSINGS
+if {$sdc_mode ne "shift"} {
+    # Every transfer between clk and rr_clk goes through a two-flop handshake that holds the data
+    # steady for several cycles, so its paths are bounded to one clk period without a hold check.
+    set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks rr_clk]
+    set_max_delay -ignore_clock_latency 909 -from [get_clocks rr_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks rr_clk]
+    set_false_path -hold -from [get_clocks rr_clk] -to [get_clocks clk]
+}

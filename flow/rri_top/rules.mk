@@ -1,0 +1,91 @@
+LEVELS += rri_top
+
+TOP_BUILD := $(BUILD)/rri_top
+TOP_FLOW := flow/rri_top
+TOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SYNTH_SDC := constraints/rri_top.func.sdc
+TOP_SDC := constraints/rri_top.flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/rri_top.*.sdc)
+TOP_MODES := func shift capture bist
+TOP_SCRIPT_1_floorplan := floorplan.tcl
+TOP_SCRIPT_2_pins := pins.tcl
+TOP_SCRIPT_3_grid := grid.tcl
+TOP_SCRIPT_4_scan := scan.tcl
+TOP_SCRIPT_5_place := place.tcl
+TOP_SOURCED_5_place := $(TOP_FLOW)/stitch.tcl
+
+# The partitions enter by their abstract and their slow timing view.
+TOP_STOP_LEF := $(BUILD)/rri_stop/rri_stop.lef
+TOP_STOP_LIB := $(BUILD)/rri_stop/rri_stop_SS.lib
+
+# The top's runs share the machine with the partition's, so they take four
+# threads. The setting is private, so that a partition view that the top asks
+# for is still built with the partition's own count.
+$(TOP_BUILD)/%: private PNR_THREADS := 4
+$(TOP_BUILD)/%: private SYNTH_THREADS := 4
+
+.PHONY: synth-rri_top place-rri_top timing-rri_top picture-rri_top clean-rri_top
+synth-rri_top: $(TOP_BUILD)/synth.v
+place-rri_top: $(TOP_BUILD)/5_place.odb timing-rri_top picture-rri_top
+timing-rri_top: $(TOP_MODES:%=$(TOP_BUILD)/reports/timing_%.txt)
+picture-rri_top: $(TOP_BUILD)/rri_top.png
+clean-rri_top:
+	rm -rf $(TOP_BUILD)
+
+# SYNTHESIS
+# Synthesis reads the partition's slow view, so the partitions are timed at
+# their pins and stand in the netlist as plain cells, without the parameter
+# that the RTL passes down.
+$(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(TOP_STOP_LIB) FORCE
+	$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $(SYNTH_THREADS))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@echo "synthesis of rri_top"
+	DESIGN=rri_top RTL_FILES="$(TOP_RTL)" BLACKBOXES=rri_stop SDC_FILE=$(TOP_SYNTH_SDC) \
+	MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(TOP_STOP_LIB)" \
+	LIB_FILES="$(SS_LIB_FILES)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	REPORT_DIR=$(TOP_BUILD)/reports STAGES_DIR=$(TOP_BUILD)/synth_stages NETLIST=$@ \
+	$(SYNTH_CMD) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP_BUILD)/logs/synth.log || true
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own .odb and
+# .def, so a run restarts from the first stage whose inputs changed.
+TOP_STAGE_ENV = DESIGN=rri_top SDC_FILE=$(TOP_SDC) LIB_FILES="$(SS_LIB_FILES)" \
+	STOP_LEF=$(TOP_STOP_LEF) STOP_LIB=$(TOP_STOP_LIB) REPORT_DIR=$(TOP_BUILD)/reports
+
+define top_stage
+$(TOP_BUILD)/$(1).sum: $(2) $(TOP_FLOW)/$(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) $(TOP_FLOW)/open.tcl $(TOP_SDC_FILES) \
+		$(TOP_STOP_LEF) $(TOP_STOP_LIB) FORCE
+	$$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $$(PNR_THREADS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@echo "layout stage $(1) of rri_top"
+	$(TOP_STAGE_ENV) STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(TOP_BUILD)/$(1) \
+	$$(PNR_CMD) $(TOP_FLOW)/$(TOP_SCRIPT_$(1)) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@test -s $(TOP_BUILD)/$(1).def
+endef
+$(eval $(call top_stage,1_floorplan,$(TOP_BUILD)/synth.v))
+$(eval $(call top_stage,2_pins,$(TOP_BUILD)/1_floorplan.odb))
+$(eval $(call top_stage,3_grid,$(TOP_BUILD)/2_pins.odb))
+$(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_grid.odb))
+$(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan.odb))
+
+# TIMING BY MODE
+# One session a mode, at the slow corner, on the placed database.
+$(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl $(TOP_SDC_FILES)
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	$(TOP_STAGE_ENV) SDC_FILE=constraints/rri_top.$*.sdc MODE=$* STAGE_IN=$< REPORT=$@ \
+	$(PNR_CMD) $(TOP_FLOW)/timing.tcl > $(TOP_BUILD)/logs/timing_$*.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/timing_$*.log; exit 1; }
+
+# PICTURE
+TOP_PICTURE_STAGE ?= 5_place
+$(TOP_BUILD)/rri_top.png: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	DEF_FILE=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS) $(TOP_STOP_LEF)" \
+	$(OPENROAD_PICTURE_CMD) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
