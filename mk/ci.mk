@@ -10,6 +10,6 @@ ci:
 ci-flow-rri_stop: place-rri_stop
 ci-database-rri_stop:
 	@echo $(BUILD)/rri_stop/6_place.def
-ci-flow-rri_top: place-rri_top
+ci-flow-rri_top: views-rri_stop place-rri_top
 ci-database-rri_top:
 	@echo $(BUILD)/rri_top/5_place.def

@@ -39,19 +39,19 @@ reason = "scan chains are stitched after the first global placement"
 name = ["slice*"]
 input_ns = [0.0, 0.434]
 output_ns = [0.0, 0.434]
-modes = ["func", "capture", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "rst_n", "test_mode", "scan_en", "mbist_*"]
 input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
-modes = ["func", "capture", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 
 [[timing.port]]
 name = ["rr_in_*", "rr_out_*", "rr_rst_n"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
-modes = ["func", "capture", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
