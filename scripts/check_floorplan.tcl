@@ -24,6 +24,8 @@ set aspect_tolerance 0.01
 set utilization_low 0.60
 set utilization_high 0.70
 set minimum_row 14.0
+set minimum_band 8.0
+set twin_gap 0.1
 set side_keepout 14.0
 set ring_layers {M4 M6}
 set north_layer M5
@@ -45,12 +47,14 @@ verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $tar
 
 # UTILIZATION
 # The outline is sized at 62% for the netlist after the scan swap; port buffers,
-# tie buffers and repair then add a few points.
+# tie buffers, the clock tree and repair then add a few points. Filler cells
+# do not count.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }
@@ -120,8 +124,10 @@ verdict macro_keepout [expr {[llength $macros] && ![llength $near_edge]}] \
 verdict macro_orientation [expr {[llength $macros] && ![llength $rotated]}] \
     "orientations within $macro_orients[expr {[llength $rotated] ? ", others: [lrange $rotated 0 4]" : ""}]"
 
-# Every gap beside a macro is either closed or wide enough for rows of 14 um,
-# and the gap on the pin side is never closed.
+# Every gap beside a macro is closed or wide enough for rows of 14 um, and the
+# gap on the pin side is never closed. The twins of a pair stand a few
+# nanometres apart, which counts as closed. Above and below a macro the rows run
+# the full width, so a lane band needs only a few microns.
 set gaps_bad {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -142,14 +148,18 @@ foreach inst $macros {
             if {[$next yMax] <= [$box yMin]} { set free_south [expr {min($free_south, [$box yMin] - [$next yMax])}] }
         }
     }
-    foreach side {west east south north} {
+    foreach side {west east} {
         set free [um [set free_$side]]
-        if {$free > 0 && $free < $minimum_row} { lappend gaps_bad "[$inst getName] $side [format %.2f $free] um" }
+        if {$free >= $twin_gap && $free < $minimum_row} { lappend gaps_bad "[$inst getName] $side [format %.2f $free] um" }
+    }
+    foreach side {south north} {
+        set free [um [set free_$side]]
+        if {$free > 0 && $free < $minimum_band} { lappend gaps_bad "[$inst getName] $side [format %.2f $free] um" }
     }
     if {[um [set free_$pin_side]] < $minimum_row} { lappend gaps_bad "[$inst getName] pins face a closed $pin_side side" }
 }
 verdict macro_gaps [expr {[llength $macros] && ![llength $gaps_bad]}] \
-    "every macro flush or $minimum_row um clear, pins facing a channel[expr {[llength $gaps_bad] ? ", misses: [lrange $gaps_bad 0 4]" : ""}]"
+    "every macro flush or $minimum_row um clear west and east, bands of $minimum_band um or more, pins facing a channel[expr {[llength $gaps_bad] ? ", misses: [lrange $gaps_bad 0 4]" : ""}]"
 
 # No M5 track may run over a macro's pin edge, or the router drops vias onto the
 # pins whose M4 enclosures reach the macro's supply bars.
@@ -181,13 +191,26 @@ foreach net [$block getNets] {
             if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
-        }
+}
+
+# Signal wiring is read from the DEF's NETS section, layer by layer name.
+set upper_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend upper_layers [$layer getName] }
+}
+set channel [open $::env(DEF_FILE)]
+set in_nets 0
+set current ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} { break }
+    if {!$in_nets} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set current $name }
+    foreach layer $upper_layers {
+        if {[regexp "(ROUTED|NEW) $layer " $line]} { lappend high $current; break }
     }
 }
+close $channel
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -212,6 +235,65 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$scan > 0 && ![llength $plain]}] \
     "$scan scan flops[expr {[llength $plain] ? ", [llength $plain] without scan such as [lrange $plain 0 2]" : ""}]"
+
+# SCAN CHAINS
+# Each chain runs from its scan_in port through scan flops, and lockup latches
+# where it changes trees, to an AND with scan_en ahead of its scan_out port.
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} { return $iterm }
+        if {[string match scan_out_gate_* [$inst getName]]} { return $iterm }
+        if {[string match BUF* $master] || [string match *INV* $master] || [string match HB* $master]} {
+            set found [scan_next [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+set chain_lengths {}
+set chain_faults {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]} }]] {
+    set net [[$block findBTerm $bterm] getNet]
+    set flops 0
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        set iterm [scan_next $net]
+        if {$iterm eq ""} { lappend chain_faults "$bterm breaks after [$net getName]"; break }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match AND2* $master]} {
+            set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+            if {[[$inst findITerm $other] getNet] ne $scan_enable} {
+                # scan_en may reach the gate through its buffer tree
+                set gate_net [[$inst findITerm $other] getNet]
+                set driver ""
+                foreach candidate [$gate_net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+                if {$driver eq "" && ![llength [$gate_net getBTerms]]} { lappend chain_faults "$bterm ends on an ungated AND" }
+            }
+            set ended 1
+            break
+        }
+        if {[string match SDFH* $master]} {
+            incr flops
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            set net [[$inst findITerm Q] getNet]
+        }
+    }
+    if {!$ended && ![llength $chain_faults]} { lappend chain_faults "$bterm never reaches its scan_out gate" }
+    lappend chain_lengths $flops
+}
+set chain_total [tcl::mathop::+ {*}$chain_lengths]
+set scan_count 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_count } }
+set balanced [expr {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] <= 1}]
+verdict scan_chains [expr {[llength $chain_lengths] == 8 && $balanced && $chain_total == $scan_count && ![llength $chain_faults]}] \
+    "[llength $chain_lengths] chains of $chain_lengths flops, $chain_total of $scan_count scan flops[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 3]" : ""}]"
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

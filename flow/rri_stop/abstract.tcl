@@ -6,16 +6,26 @@ if {$::env(VIEW) eq "lef"} {
     exit
 }
 
-read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 set_wire_rc -clock -layer M5
 
-# Arcs of a placed design take their wires from the placement; an earlier stage
-# gives arcs of the cells alone.
+# A routed design is extracted and timed with its clock tree. A placed one takes
+# its wires from the placement, and an earlier stage gives the cells alone.
+set routed 0
 set placed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} { set placed 1; break }
 }
-if {$placed} { estimate_parasitics -placement }
+if {$routed} { set ::clock_tree_built 1 }
+read_sdc $::env(SDC_FILE)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+} elseif {$placed} {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name rri_stop_$::env(CORNER) -cell_name rri_stop $::env(VIEW_OUT)

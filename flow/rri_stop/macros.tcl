@@ -68,49 +68,55 @@ proc clear_of_tracks {low high} {
     return [expr {$::m5_origin + $first * $::m5_pitch > $high + 1e-9}]
 }
 set column_x {}
+# The first track outside each pin edge lies 12 nm from it. At that distance
+# the unrotated pin edges routed without a fault in the first full route.
+set track_clearance 0.012
+set obstruction_spacing 0.04
+proc track_phase {x} { return [expr {fmod($x - $::m5_origin + 100 * $::m5_pitch, $::m5_pitch)}] }
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set x [snap [expr {$core_lx + ($pair + 1) * $gap + 2 * $pair * $macro_width}] $m5_pitch]
-    while {![clear_of_tracks $x [expr {$x + $pin_width}]] \
-           || ![clear_of_tracks [expr {$x + 2 * $macro_width - $pin_width}] [expr {$x + 2 * $macro_width}]]} {
+    while {![clear_of_tracks $x [expr {$x + $pin_width}]] || abs([track_phase $x] - $track_clearance) > 1e-6} {
         set x [expr {$x + 0.004}]
     }
-    lappend column_x [list $x R0] [list [expr {$x + $macro_width}] MY]
+
+    # The mirrored column stands a few nanometres off its twin, so that the M5
+    # tracks beside its pin edge lie exactly as they do beside the twin's. With
+    # the columns abutted, the first track outside the mirrored pin edge lay
+    # 20 nm from it instead of 12 nm, and the vias that the router dropped from
+    # it left several hundred M4 spacing faults along the busy middle channels.
+    # The gap must also keep the M1 to M3 obstructions of the twins apart.
+    set outside [track_phase $x]
+    set east_edge [expr {$x + 2 * $macro_width}]
+    set offset [expr {fmod($m5_pitch - $outside - [track_phase $east_edge] + 2 * $m5_pitch, $m5_pitch)}]
+    set offset [expr {round($offset * 1000) / 1000.0}]
+    if {$offset > 0 && $offset < $obstruction_spacing} { set offset [expr {$offset + $m5_pitch}] }
+    lappend column_x [list $x R0] [list [expr {$x + $macro_width + $offset}] MY]
 }
 
 # TIERS
-# The macros of a bank are stacked in tiers. Stacks of tiers are separated by
-# lane bands, which keep M4 free across the full width for the ring and hold
-# the arbiters. The outer stacks sit flush with the south and north core edges.
-# Four bands are used where they fit at 14 um each, else two, else one.
+# The macros of a bank are stacked in tiers, one tier for each 64-bit slice of
+# the reply. A lane band lies between every two tiers and keeps M2 and M4 free
+# across the full width, so that the ring bits of each slice cross the macro
+# columns beside their own tier. The outer tiers sit flush with the south and
+# north core edges. Rows in a band run the full width, so a band needs only a
+# few rows for its cells, not the 14 um of a channel.
 set tiers $macros_per_bank
-foreach bands {4 2 1} {
-    set band [snap [expr {($core_uy - $core_ly - $tiers * $macro_height) / $bands}] 0.048]
-    if {$band >= $minimum_row + 2 * $row_halo} break
-}
-if {$band < $minimum_row + 2 * $row_halo} { error "no lane band of $minimum_row um fits" }
-set stacks [expr {$bands + 1}]
-set stack_sizes {}
-for {set stack 0} {$stack < $stacks} {incr stack} {
-    set size [expr {$tiers / $stacks}]
-    set extra [expr {$tiers % $stacks}]
-    if {$stack < ($extra + 1) / 2 || $stack >= $stacks - $extra / 2} { incr size }
-    lappend stack_sizes $size
-}
+set minimum_band 8.0
+set band [snap [expr {($core_uy - $core_ly - $tiers * $macro_height) / ($tiers - 1)}] 0.048]
+if {$band < $minimum_band} { error [format "lane bands of %.2f um are under %.1f um" $band $minimum_band] }
 set tier_y {}
 set stack_edges {}
-set y $core_ly
-foreach size $stack_sizes {
-    if {[llength $stack_edges] == $stacks - 1} {
-        set y [expr {$core_uy - $size * $macro_height}]
+for {set tier 0} {$tier < $tiers} {incr tier} {
+    if {$tier == $tiers - 1} {
+        set y [expr {$core_uy - $macro_height}]
+    } else {
+        set y [expr {$core_ly + $tier * ($macro_height + $band)}]
     }
-    set bottom $y
-    for {set tier 0} {$tier < $size} {incr tier} {
-        lappend tier_y $y
-        set y [expr {$y + $macro_height}]
-    }
-    lappend stack_edges [list $bottom $y]
-    set y [expr {$y + $band}]
+    lappend tier_y $y
+    lappend stack_edges [list $y [expr {$y + $macro_height}]]
 }
+set bands [expr {$tiers - 1}]
+set stack_sizes [lrepeat $tiers 1]
 puts [format "layout: %d columns in %d pairs, gaps %.2f um, %d lane bands of %.2f um, stacks %s" \
     [llength $columns] $pairs $gap $bands $band $stack_sizes]
 

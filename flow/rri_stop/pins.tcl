@@ -64,32 +64,99 @@ proc put_pin {name layer x y along} {
 }
 
 # RING PORTS
-# Lane i = direction x lanes + lane. The lanes run from the north to the south
-# edge in lane order, so the lanes of direction 0 face the upper lane band and
-# those of direction 1 the lower one. Within a lane the slot state sits between
-# the two halves of the data, where the inject decision drives its select tree.
+# Bits 64k to 64k+63 of every bank are stored in its macro g_macro[k], which
+# stands in tier k counted from the north. The ring pins are therefore sorted
+# by slice: the bits of slice k of all lanes face tier k and the half bands
+# beside it, so that each bit crosses the partition next to the macro that
+# holds it. Within a slice the lanes follow in lane order, and the slot state
+# sits in the middle slice, where the inject decision drives its select tree.
 # Every ring_out bit sits at the height and on the layer of its ring_in twin.
 set lanes [llength [get_ports {ring_in_valid[*]}]]
-set ring_order {}
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set base [expr {$lane * 320}]
-    for {set bit 0} {$bit < 160} {incr bit} { lappend ring_order "data\[[expr {$base + $bit}]\]" }
-    lappend ring_order "valid\[$lane\]" "open\[$lane\]" "held\[$lane\]"
-    lappend ring_order "owner\[[expr {2 * $lane}]\]" "owner\[[expr {2 * $lane + 1}]\]"
-    for {set bit 160} {$bit < 320} {incr bit} { lappend ring_order "data\[[expr {$base + $bit}]\]" }
-}
-set ring_order [lreverse $ring_order]
+set reply_bits [expr {[llength [get_ports {ring_in_data[*]}]] / $lanes}]
 
-set ring_places [lsort -real -index 0 [concat \
+set tier_bounds {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> tier]} continue
+    set box [$inst getBBox]
+    if {[dict exists $tier_bounds $tier]} {
+        lassign [dict get $tier_bounds $tier] low high
+        dict set tier_bounds $tier [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    } else {
+        dict set tier_bounds $tier [list [$box yMin] [$box yMax]]
+    }
+}
+set slices [dict size $tier_bounds]
+set slice_bits [expr {$reply_bits / $slices}]
+set tier_bounds [lmap slice [lsort -integer [dict keys $tier_bounds]] { dict get $tier_bounds $slice }]
+
+set middle [expr {$slices / 2}]
+set ring_order {}
+for {set slice 0} {$slice < $slices} {incr slice} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set base [expr {$lane * $reply_bits + $slice * $slice_bits}]
+        for {set bit 0} {$bit < $slice_bits / 2} {incr bit} { lappend ring_order "data\[[expr {$base + $bit}]\]" }
+        if {$slice == $middle} {
+            lappend ring_order "valid\[$lane\]" "open\[$lane\]" "held\[$lane\]"
+            lappend ring_order "owner\[[expr {2 * $lane}]\]" "owner\[[expr {2 * $lane + 1}]\]"
+        }
+        for {set bit [expr {$slice_bits / 2}]} {$bit < $slice_bits} {incr bit} { lappend ring_order "data\[[expr {$base + $bit}]\]" }
+    }
+}
+
+# The pins are spread by crossing capacity rather than by height. Over a tier
+# only M6 crosses the macro columns, while a band also has M4, so a band takes
+# about twice as many ring bits per micron as a tier. The targets follow the
+# cumulative track count from the north edge, and each pin takes the free place
+# nearest its target, in order.
+set m4_per_um [expr {double($dbu) / [[$tech findLayer M4] getPitch]}]
+set m6_per_um [expr {double($dbu) / [[$tech findLayer M6] getPitch]}]
+set edges [list [$core yMax]]
+foreach bounds $tier_bounds { lappend edges [lindex $bounds 1] [lindex $bounds 0] }
+lappend edges [$core yMin]
+set segments {}
+set total 0.0
+set in_band 1
+foreach high [lrange $edges 0 end-1] low [lrange $edges 1 end] {
+    set per_um [expr {$in_band ? $m4_per_um + $m6_per_um : $m6_per_um}]
+    set capacity [expr {max(0.0, [um [expr {$high - $low}]] * $per_um)}]
+    lappend segments [list [um $high] [um $low] $capacity]
+    set total [expr {$total + $capacity}]
+    set in_band [expr {!$in_band}]
+}
+proc capacity_height {share} {
+    set left [expr {$share * $::total}]
+    foreach segment $::segments {
+        lassign $segment high low capacity
+        if {$left <= $capacity && $capacity > 0} { return [expr {$high - ($high - $low) * $left / $capacity}] }
+        set left [expr {$left - $capacity}]
+    }
+    return [lindex $::segments end 1]
+}
+
+set ring_places [lsort -real -decreasing -index 0 [concat \
     [pin_places M4 y [$core yMin] [$core yMax]] \
     [pin_places M6 y [$core yMin] [$core yMax]]]]
-foreach field $ring_order place [spread $ring_order $ring_places] {
-    lassign $place y layer
+set count [llength $ring_order]
+set room [llength $ring_places]
+if {$count > $room} { error "$count ring pins for $room places" }
+set next 0
+set index 0
+foreach field $ring_order {
+    set target [capacity_height [expr {($index + 0.5) / $count}]]
+    set last [expr {$room - ($count - $index)}]
+    set choice $next
+    while {$choice < $last && abs([lindex $ring_places [expr {$choice + 1}] 0] - $target) < abs([lindex $ring_places $choice 0] - $target)} {
+        incr choice
+    }
+    lassign [lindex $ring_places $choice] y layer
     put_pin ring_in_$field $layer 0.2 $y x
     put_pin ring_out_$field $layer [expr {$die_width - 0.2}] $y x
+    set next [expr {$choice + 1}]
+    incr index
 }
 puts [format "ring pins: %d a side on %d places (%.0f%% of the two-track places)" \
-    [llength $ring_order] [llength $ring_places] [expr {100.0 * [llength $ring_order] / [llength $ring_places]}]]
+    $count $room [expr {100.0 * $count / $room}]]
 
 # NORTH EDGE
 # Slice 0 stands over the west half of the banks and slice 1 over the east half,

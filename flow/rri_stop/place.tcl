@@ -11,8 +11,73 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # keeps the top's wire off the partition's logic.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# CHANNEL BRANCHES
+# The BIST buses and the other nets that reach the macro wrappers of every bank
+# would otherwise be buffered tier by tier, with one west-east trunk for each of
+# the five tiers. Each such net gets one buffer in every macro channel that it
+# reaches instead, so that it crosses the macro columns once and runs north and
+# south inside the channels, where the routing is free. The buffers are kept from
+# repair, which would otherwise take them out and rebuild the tier trunks.
+proc um {value} { return [expr {$value / double($::dbu)}] }
+set free_x {}
+set edge [[$block getCoreArea] xMin]
+foreach box [lsort -integer -index 0 [lsort -unique [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]]] {
+    lassign $box low high
+    if {$low > $edge} { lappend free_x [list $edge $low] }
+    set edge [expr {max($edge, $high)}]
+}
+lappend free_x [list $edge [[$block getCoreArea] xMax]]
+
+set bank_channel {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> bank]} continue
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin]}]
+    foreach span $free_x {
+        if {$pin_x >= [lindex $span 0] && $pin_x <= [lindex $span 1]} {
+            dict set bank_channel $bank [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+        }
+    }
+}
+
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set branches 0
+set branched_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] < 16 || [llength $loads] > 400} continue
+    set by_channel {}
+    foreach iterm $loads {
+        if {[$iterm isClocked]} { set by_channel {}; break }
+        if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_bank\.g_macro} [[$iterm getInst] getName] -> bank]} continue
+        dict lappend by_channel [dict get $bank_channel $bank] $iterm
+    }
+    if {[dict size $by_channel] < 3} continue
+    incr branched_nets
+    dict for {channel_x iterms} $by_channel {
+        set buffer [odb::dbInst_create $block $branch_master "channel_buffer_$branches"]
+        set branch [odb::dbNet_create $block "channel_net_$branches"]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation $channel_x [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr branches
+    }
+}
+global_connect
+set_dont_touch [get_cells channel_buffer_*]
+puts "channel branches: $branches buffers on $branched_nets nets"
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.50
 
 # REPAIR
 estimate_parasitics -placement

@@ -6,22 +6,33 @@ STOP_FLOW := flow/rri_stop
 STOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STOP_SDC := constraints/rri_stop.func.sdc
 STOP_SDC_FILES := $(wildcard constraints/rri_stop.*.sdc)
-STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place
+STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place 7_chains 8_cts 9_route final
 STOP_SCRIPT_1_floorplan := floorplan.tcl
 STOP_SCRIPT_2_macros := macros.tcl
 STOP_SCRIPT_3_grid := grid.tcl
 STOP_SCRIPT_4_pins := pins.tcl
 STOP_SCRIPT_5_scan := scan.tcl
 STOP_SCRIPT_6_place := place.tcl
+STOP_SCRIPT_7_chains := chains.tcl
+STOP_SCRIPT_8_cts := cts.tcl
+STOP_SCRIPT_9_route := route.tcl
+STOP_SCRIPT_final := final.tcl
 
-# Views (LEF and Liberty) come from the furthest stage that the flow runs. Before
-# that exists, name an earlier one: make views-rri_stop STOP_VIEW_STAGE=4_pins
-STOP_VIEW_STAGE ?= 6_place
+# Stages from the clock tree on time hold at the fast corner as well.
+STOP_FAST_8_cts := $(FF_LIB_FILES)
+STOP_FAST_9_route := $(FF_LIB_FILES)
+STOP_FAST_final := $(FF_LIB_FILES)
+
+# Views (LEF and Liberty) come from the routed database. Before that exists, an
+# earlier stage can stand in: make views-rri_stop STOP_VIEW_STAGE=6_place
+STOP_VIEW_STAGE ?= final
 STOP_CORNERS := SS TT FF
 
-.PHONY: synth-rri_stop place-rri_stop views-rri_stop picture-rri_stop equiv-rri_stop check-floorplan check-floorplan-rri_stop clean-rri_stop
+.PHONY: synth-rri_stop place-rri_stop route-rri_stop gds-rri_stop views-rri_stop picture-rri_stop equiv-rri_stop check-floorplan check-floorplan-rri_stop clean-rri_stop
 synth-rri_stop: $(STOP_BUILD)/synth.v
-place-rri_stop: $(STOP_BUILD)/6_place.odb picture-rri_stop
+place-rri_stop: $(STOP_BUILD)/6_place.odb
+route-rri_stop: $(STOP_BUILD)/final.odb picture-rri_stop
+gds-rri_stop: $(STOP_BUILD)/final.gds
 views-rri_stop: $(STOP_BUILD)/rri_stop.lef $(STOP_CORNERS:%=$(STOP_BUILD)/rri_stop_%.lib)
 picture-rri_stop: $(STOP_BUILD)/rri_stop.png
 check-floorplan: check-floorplan-rri_stop
@@ -47,13 +58,13 @@ $(STOP_BUILD)/synth.v: $(STOP_BUILD)/synth.sum
 
 define stop_stage
 $(STOP_BUILD)/$(1).sum: $(2) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) $(STOP_FLOW)/open.tcl $(STOP_SDC_FILES) FORCE
-	$$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $(PNR_THREADS))
+	$$(call content_stamp,$(SS_LIB_FILES) $(STOP_FAST_$(1)) $(MACRO_LIB_FILES) $(DONT_USE) $(PNR_THREADS))
 
 $(STOP_BUILD)/$(1).odb: $(STOP_BUILD)/$(1).sum
 	@mkdir -p $(STOP_BUILD)/reports $(STOP_BUILD)/logs
 	@echo "layout stage $(1) of rri_stop"
 	DESIGN=rri_stop STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(STOP_BUILD)/$(1) SDC_FILE=$(STOP_SDC) \
-	LIB_FILES="$(SS_LIB_FILES)" REPORT_DIR=$(STOP_BUILD)/reports \
+	LIB_FILES="$(SS_LIB_FILES)" FAST_LIB_FILES="$(STOP_FAST_$(1))" REPORT_DIR=$(STOP_BUILD)/reports \
 	$(PNR_CMD) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) > $(STOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(STOP_BUILD)/logs/$(1).log; exit 1; }
 	@test -s $(STOP_BUILD)/$(1).def
@@ -64,6 +75,10 @@ $(eval $(call stop_stage,3_grid,$(STOP_BUILD)/2_macros.odb))
 $(eval $(call stop_stage,4_pins,$(STOP_BUILD)/3_grid.odb))
 $(eval $(call stop_stage,5_scan,$(STOP_BUILD)/4_pins.odb))
 $(eval $(call stop_stage,6_place,$(STOP_BUILD)/5_scan.odb))
+$(eval $(call stop_stage,7_chains,$(STOP_BUILD)/6_place.odb))
+$(eval $(call stop_stage,8_cts,$(STOP_BUILD)/7_chains.odb))
+$(eval $(call stop_stage,9_route,$(STOP_BUILD)/8_cts.odb))
+$(eval $(call stop_stage,final,$(STOP_BUILD)/9_route.odb))
 
 # VIEWS
 # The views are timed from an SDC without set_driving_cell: the abstract would
@@ -87,8 +102,17 @@ $(STOP_BUILD)/rri_stop_%.lib: $(STOP_BUILD)/$(STOP_VIEW_STAGE).odb $(STOP_BUILD)
 	$(PNR_CMD) $(STOP_FLOW)/abstract.tcl > $(STOP_BUILD)/logs/abstract_$*.log 2>&1 \
 	  || { tail -30 $(STOP_BUILD)/logs/abstract_$*.log; exit 1; }
 
+# GDS
+# The register-file macro has no drawn layout, so its cell stays empty in the
+# stream and the sign-off decks treat it as a black box.
+STOP_CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(THRESHOLD_TAG_$(vt))_220121a.gds)
+$(STOP_BUILD)/final.gds: $(STOP_BUILD)/final.odb $(STOP_FLOW)/stream.py
+	DEF_FILE=$(STOP_BUILD)/final.def GDS_FILE=$@ EMPTY_CELLS='^fakeregfile_.*$$' \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(STOP_CELL_GDS)" \
+	klayout -zz -r $(STOP_FLOW)/stream.py > $(STOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/gds.log; exit 1; }
+
 # PICTURE AND FLOORPLAN CHECK
-STOP_PICTURE_STAGE ?= 6_place
+STOP_PICTURE_STAGE ?= final
 $(STOP_BUILD)/rri_stop.png: $(STOP_BUILD)/$(STOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
 	DEF_FILE=$(STOP_BUILD)/$(STOP_PICTURE_STAGE).def IMAGE=$@ \
 	$(OPENROAD_PICTURE_CMD) scripts/layout_picture.tcl > $(STOP_BUILD)/logs/picture.log 2>&1 \
@@ -97,7 +121,7 @@ $(STOP_BUILD)/rri_stop.png: $(STOP_BUILD)/$(STOP_PICTURE_STAGE).odb scripts/layo
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
-STOP_EQUIV_STAGE ?= 6_place
+STOP_EQUIV_STAGE ?= final
 equiv-rri_stop: $(STOP_BUILD)/$(STOP_EQUIV_STAGE).odb
 	@mkdir -p $(STOP_BUILD)/logs
 	DESIGN=rri_stop RTL_FILES="$(STOP_RTL)" LIB_FILES="$(SS_LIB_FILES)" \
@@ -106,7 +130,7 @@ equiv-rri_stop: $(STOP_BUILD)/$(STOP_EQUIV_STAGE).odb
 	$(EQUIV_CMD) > $(STOP_BUILD)/logs/equiv.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/equiv.log; exit 1; }
 	@tail -3 $(STOP_BUILD)/logs/equiv.log
 
-STOP_CHECK_STAGE ?= 6_place
+STOP_CHECK_STAGE ?= final
 check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb
 	DEF_FILE=$(STOP_BUILD)/$(STOP_CHECK_STAGE).def STAGE=$(STOP_CHECK_STAGE) \
 	$(OPENROAD_CMD) scripts/check_floorplan.tcl
