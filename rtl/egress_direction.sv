@@ -279,24 +279,35 @@ module egress_direction #(
     end
   end
 
+`ifndef SYNTHESIS
+  // A two-state simulation starts from any state, and scan shifts any data into the registers, so the checks
+  // wait for the next reset after either.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (scan_en !== 1'b0)
+      checks_armed <= 1'b0;
+    else if (reset === 1'b1)
+      checks_armed <= 1'b1;
+
   // CHECKS
   // They are also off while reset is still unknown, in the first cycles of a four-state simulation.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     full_slot_has_sink: assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       arrived_valid[lane] |-> (due_credit[lane] || due_overflow[lane]));
 
     open_matches_booking: assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       arrived_open[lane] == (due_credit[lane] || due_overflow[lane]));
 
     credit_within_limit: assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       credit[lane] <= CREDIT_BITS'(rri_pkg::D2D_CREDITS));
   end
 
   overflow_within_depth: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     COUNT_BITS'(overflow_count) + COUNT_BITS'(overflow_booked) <= COUNT_BITS'(DEPTH));
+`endif
 
 endmodule

@@ -111,14 +111,25 @@ module overflow_queue (
     );
   end
 
+`ifndef SYNTHESIS
+  // A two-state simulation starts from any state, and scan shifts any data into the registers, so the checks
+  // wait for the next reset after either.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (scan_en !== 1'b0)
+      checks_armed <= 1'b0;
+    else if (reset === 1'b1)
+      checks_armed <= 1'b1;
+
   // CHECKS
   // They are also off while reset is still unknown, in the first cycles of a four-state simulation.
   no_read_of_written_word: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     (read_request && write_pending) |-> read_address != write_address);
 
   count_within_depth: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     count <= 8'(rri_pkg::BANK_DEPTH));
+`endif
 
 endmodule

@@ -151,11 +151,22 @@ module queue_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // A two-state simulation starts from any state, and scan shifts any data into the registers, so the checks
+  // wait for the next reset after either.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (scan_en !== 1'b0)
+      checks_armed <= 1'b0;
+    else if (reset === 1'b1)
+      checks_armed <= 1'b1;
+
   // RULES
-  pop_needs_head : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
-  write_needs_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) write_enable |-> entries < 8'(BANK_DEPTH));
-  prefetch_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) landing |-> prefetch_count != 2'd3);
-  read_not_written : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pop_needs_head : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) pop |-> head_valid);
+  write_needs_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) write_enable |-> entries < 8'(BANK_DEPTH));
+  prefetch_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) landing |-> prefetch_count != 2'd3);
+  read_not_written : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
                                       read_issue && write_enable |-> read_pointer != write_pointer);
+`endif
 
 endmodule

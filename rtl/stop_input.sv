@@ -125,7 +125,18 @@ module stop_input
 
   assign idle = !occupied && !slice_ready;
 
+`ifndef SYNTHESIS
+  // A two-state simulation starts from any state, and scan shifts any data into the registers, so the checks
+  // wait for the next reset after either.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (scan_en !== 1'b0)
+      checks_armed <= 1'b0;
+    else if (reset === 1'b1)
+      checks_armed <= 1'b1;
+
   // RULES
-  held_reply_written : assert property (@(posedge clk) disable iff (reset !== 1'b0) occupied |-> written);
+  held_reply_written : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) occupied |-> written);
+`endif
 
 endmodule
