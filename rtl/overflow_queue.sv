@@ -94,6 +94,7 @@ module overflow_queue (
     sram_1r1w_128x64 u_sram (
       .clk               (clk),
       .reset             (reset),
+      .scan_en           (scan_en),
       .read_enable       (read_request),
       .read_address      (read_address),
       .read_data         (read_word[macro*WORD +: WORD]),

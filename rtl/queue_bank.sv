@@ -60,6 +60,7 @@ module queue_bank
     sram_1r1w_128x64 u_sram (
       .clk               (clk),
       .reset             (reset),
+      .scan_en           (scan_en),
       .read_enable       (read_issue),
       .read_address      (read_pointer),
       .read_data         (read_data[macro*MACRO_BITS +: MACRO_BITS]),

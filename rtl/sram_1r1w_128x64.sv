@@ -2,6 +2,7 @@
 module sram_1r1w_128x64 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -25,9 +26,11 @@ module sram_1r1w_128x64 (
   logic [6:0]  macro_write_address;
   logic [63:0] macro_write_data;
 
-  assign macro_read_enable = bist_active ? bist_read_enable : read_enable;
+  // The macro stays idle while scan shifts, so that the bank logic's scan data
+  // neither reads nor overwrites it and shift power holds no macro access.
+  assign macro_read_enable = !scan_en && (bist_active ? bist_read_enable : read_enable);
   assign macro_read_address = bist_active ? bist_address : read_address;
-  assign macro_write_enable = bist_active ? bist_write_enable : write_enable;
+  assign macro_write_enable = !scan_en && (bist_active ? bist_write_enable : write_enable);
   assign macro_write_address = bist_active ? bist_address : write_address;
   assign macro_write_data = bist_active ? bist_write_data : write_data;
 
