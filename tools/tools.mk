@@ -21,6 +21,11 @@ SIM := poppy
 SIM_THREADS := 4
 SIM_CMD = $(SIM) sim
 
+# Netlists run on the kit's cell models without their timing blocks. Scan starts
+# from unknown; memory BIST runs once from each start state below, comma-separated.
+SIM_NETLIST_CMD = $(SIM) sim -nospecify --threads $(SIM_THREADS)
+SIM_NETLIST_STARTS = -initreg random:1,-initreg random:2,-initreg 1
+
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_THREADS := 4
