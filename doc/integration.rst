@@ -39,6 +39,11 @@ synchronously, so ``clk`` must run while ``rst_n`` is low and ``rr_clk`` while
 ``rr_rst_n`` is low. The minimum lengths and the reset latency are in the
 interface specification, section Resets.
 
+At power-up the chip must release ``rst_n`` no earlier than 8 ``rr_clk``
+cycles after asserting ``rr_rst_n``, so that the register-ring side of the
+settings crossing is reset before the ``clk`` side leaves reset (interface
+specification, section Resets).
+
 ``rst_n`` alone clears every reply in the block and returns each lane's credit
 counter to its full count. Register settings survive it.
 

@@ -740,6 +740,13 @@ A frame that starts earlier is acted on whole or discarded. A frame cut by
 ``rr_rst_n`` is lost, and its tail is discarded as a short frame, so every
 later frame is aligned.
 
+At power-up both resets must be asserted, and ``rst_n`` must stay low until
+``rr_rst_n`` has been low for 8 ``rr_clk`` cycles. Until its reset has reached
+it, the ``rr_clk`` half of the settings handshake holds any value, and a
+request that powered up high would otherwise copy unknown settings into the
+``clk`` domain and raise ``ready`` with them. After power-up either reset may
+come alone, as the table says.
+
 After ``rst_n`` alone, the ``clk`` side holds its settings invalid and every
 ``ready`` low until its first handshake round completes, so the ring never
 runs with settings that differ from the registers. A register write that
