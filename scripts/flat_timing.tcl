@@ -1,6 +1,26 @@
 source scripts/flat_design.tcl
 
 set mode $::env(MODE)
+
+# SCAN INPUTS OUTSIDE SHIFT
+# Outside shift the SDC holds scan_en at 0, which selects D at every scan flop,
+# so a scan input is never sampled and its paths are taken out. The exception
+# stands only once the case analysis is seen to hold every SE pin at 0.
+if {$mode ne "shift"} {
+    set scan_inputs {}
+    set open_enables {}
+    foreach enable [get_pins -hierarchical */SE] {
+        set cell [get_cells -of_objects $enable]
+        if {![string match SDF* [get_property $cell ref_name]]} continue
+        if {[sta::pin_sim_logic_value $enable] ne "0"} { lappend open_enables [get_full_name $enable] }
+        lappend scan_inputs [get_pins [get_full_name $cell]/SI]
+    }
+    if {[llength $open_enables]} {
+        error "[llength $open_enables] scan enables are not held at 0 in mode $mode, for example [lrange $open_enables 0 4]"
+    }
+    if {![llength $scan_inputs]} { error "no scan flop found" }
+    set_false_path -to $scan_inputs
+}
 set corner $::env(CORNER)
 set report [open $::env(REPORT) w]
 set items [open $::env(ITEMS) w]
