@@ -426,8 +426,11 @@ def scan(arguments):
     summary += [line for line in text.splitlines() if re.match(r"(chain +\d+: length|mode changes|ERROR|.*error)", line)
                 and "unknown capture" not in line][:80]
 
-    # Name the flops whose captured bit was unknown.
+    # Name the flops whose captured bit was unknown. The macros' contents are
+    # unknown to the test, so a tester masks the flops that load macro read
+    # data. Any other unknown bit fails.
     unknown = [tuple(map(int, match)) for match in re.findall(r"unknown capture: chain (\d+) shift (\d+)", text)]
+    unmasked = []
     if unknown:
         link_drivers(modules)
         order = {}
@@ -437,6 +440,7 @@ def scan(arguments):
             if chain not in order:
                 order[chain] = trace_chain(modules, top, f"scan_out[{chain}]")[0]
             if shift >= len(order[chain]):
+                unmasked.append(f"chain {chain} shift {shift}")
                 continue
             name = order[chain][shift]
             owner = top
@@ -446,10 +450,15 @@ def scan(arguments):
                 local = name.split("/", 1)[1]
             if macro_cone(modules, owner, local):
                 from_macros += 1
+            else:
+                unmasked.append(name)
             group = re.sub(r"\[\d+\]", "[]", name.split("$")[0])
             groups[group] = groups.get(group, 0) + 1
         summary.append(f"{len(unknown)} unknown captured bits, {from_macros} of them in flops loaded from macro read data:")
         summary += [f"  {count:5d} {group}" for group, count in sorted(groups.items(), key=lambda item: -item[1])[:20]]
+        summary.append(f"{from_macros} masked as macro read data, {len(unmasked)} unmasked")
+        summary += [f"ERROR: unknown captured bit not from macro read data: {name}" for name in unmasked[:20]]
+    verdict = verdict and not unmasked
 
     if not re.search(r"GATESIM SCAN (PASS|FAIL)", text):
         summary.append(f"the simulator ended with status {status} and no verdict")

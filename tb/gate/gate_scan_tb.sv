@@ -337,14 +337,14 @@ module gate_scan_tb;
     for (int index = 0; index < length; index++)
       if ($isunknown(observed[0][chain][index]))
         unloaded++;
+    // An unknown captured bit is only listed here. The driver masks those of
+    // flops loaded from macro read data, as a tester does, and fails on the rest.
     unknown = 0;
     for (int index = 0; index < length; index++)
       if ($isunknown(observed[1][chain][index])) begin
         $display("unknown capture: chain %0d shift %0d", chain, index);
         unknown++;
       end
-    if (unknown > 0)
-      fail($sformatf("chain %0d: %0d unknown bits after capture", chain, unknown));
 
     // second pattern
     corrupted = -1;

@@ -6,15 +6,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
 import gatesim
 
 # Each case names the check that must fail, the level whose netlist it edits, the
-# messages that the check must give and those that it may give besides. The top
-# case allows the unknown captured bits that the unedited top shows too.
+# messages that the check must give and those that it may give besides. Flops cut
+# out of a chain keep unknown values, which the capture then shows.
 CASES = {
-    "swapped_flops": ("scan", "rri_stop", [r"chain 2: flush gives length \d+"], []),
+    "swapped_flops": ("scan", "rri_stop", [r"chain 2: flush gives length \d+"],
+                      [r"unknown captured bit not from macro read data"]),
     "broken_scan_net": ("scan", "rri_stop", [r"chain 3: the flush pattern never comes out"], []),
     "cut_mismatch": ("mbist", "rri_stop", [r"the planted fault is not reported"], []),
     "resting_phase": ("scan", "rri_top", [r"before a mode change, phases 0000, partition clk 0001",
-                                          r"after a mode change, phases 0000, partition clk 0001"],
-                      [r"chain \d+: \d+ unknown bits after capture"]),
+                                          r"after a mode change, phases 0000, partition clk 0001"], []),
 }
 FAULTS = {"cut_mismatch": ["g_lane[5].u_bank.g_macro[3]"]}
 
