@@ -19,14 +19,6 @@ module reservation_unit #(
 
   assign count_enabled = reservation_count != 8'd255;
 
-`ifndef SYNTHESIS
-  // A two-state simulation starts from any state, so the checks wait until reset has been seen.
-  logic checks_armed = 1'b0;
-  always @(posedge clk)
-    if (reset === 1'b1)
-      checks_armed <= 1'b1;
-`endif
-
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
 
     // WAIT COUNTER
@@ -65,11 +57,19 @@ module reservation_unit #(
       end
     end
 
-`ifndef SYNTHESIS
-    // RULES
-    mark_single : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) mark_set[lane] |-> !mark_out[lane]);
-`endif
-
   end
+
+`ifndef SYNTHESIS
+  // A two-state simulation starts from any state, so the checks wait until reset has been seen.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (reset === 1'b1)
+      checks_armed <= 1'b1;
+
+  // RULES
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_check
+    mark_single : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) mark_set[lane] |-> !mark_out[lane]);
+  end
+`endif
 
 endmodule

@@ -67,15 +67,23 @@ module rr_crossing #(
     .q     (request_sync)
   );
 
+  // The first round after reset may have been out since before a write made during the reset, so it is
+  // acknowledged and dropped. The second round's request rose after reset ended, and its word is applied.
+  logic round_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       settings <= SETTING_RESET;
       settings_valid <= 1'b0;
+      round_seen <= 1'b0;
     end else if (request_sync && !acknowledge) begin
       acknowledge <= 1'b1;
-      settings <= settings_hold;
-      settings_valid <= 1'b1;
+      round_seen <= 1'b1;
+      if (round_seen) begin
+        settings <= settings_hold;
+        settings_valid <= 1'b1;
+      end
     end else if (!request_sync && acknowledge) begin
       acknowledge <= 1'b0;
     end
