@@ -7,7 +7,8 @@ floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards) and reported only faults they could show. Each
 fault was checked against the plan and the platform files before the plan was
 changed. Findings 1 to 13 come from that review with its severities. Cases S1
-to S4 come from a second review of the revised plan, with our severities.
+to S4 come from a second review of the revised plan, with our severities, and
+S5 was found by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,15 @@ to S4 come from a second review of the revised plan, with our severities.
        a write during ``rst_n`` reaches ``clk`` in the first round after it
        (the interface specification, sections Clock crossings and Resets).
      - bench run test=reset_func, and bench run test=reset_sweep
+   * - S5
+     - A settings round can be out when ``rst_n`` ends, carrying the word
+       taken before a ``LANE_ENABLE`` write that landed shortly before or
+       during the reset. The ``clk`` side applies that round first, so
+       ``ready`` rises with the old enables and the first replies go to
+       lanes that are now disabled. The bench found this case.
+     - medium
+     - The ``clk`` side acknowledges the first round after reset and drops
+       its word. It applies settings from the second round, whose request
+       rose after the reset ended. Ready then rises one round later, still
+       inside the specification's bound of 32 ``rr_clk`` cycles.
+     - bench run test=lane_enable, and bench run test=reset_sweep

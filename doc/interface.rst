@@ -742,16 +742,19 @@ later frame is aligned.
 
 At power-up both resets must be asserted, and ``rst_n`` must stay low until
 ``rr_rst_n`` has been low for 8 ``rr_clk`` cycles. Until its reset has reached
-it, the ``rr_clk`` half of the settings handshake holds any value, and a
-request that powered up high would otherwise copy unknown settings into the
-``clk`` domain and raise ``ready`` with them. After power-up either reset may
+it, the ``rr_clk`` half of the settings handshake holds any value and can run
+rounds with unknown settings, which the ``clk`` side would then apply and
+raise ``ready`` with. After power-up either reset may
 come alone, as the table says.
 
 After ``rst_n`` alone, the ``clk`` side holds its settings invalid and every
-``ready`` low until its first handshake round completes, so the ring never
-runs with settings that differ from the registers. A register write that
-arrives while ``rst_n`` is in effect is kept in the ``rr_clk`` register and
-reaches ``clk`` in the first round after ``rst_n``.
+``ready`` low until a handshake round that started after the reset ended has
+completed, so the ring never runs with settings that differ from the
+registers. The round that may be out when the reset ends carries a word taken
+before it, so the ``clk`` side acknowledges that round and drops its word. A
+register write that arrives while ``rst_n`` is in effect is kept in the
+``rr_clk`` register and reaches ``clk`` in the second round after ``rst_n``,
+within 32 ``rr_clk`` cycles.
 
 No port accepts a transfer while the logic behind it is in reset:
 

@@ -49,6 +49,7 @@ module rri_reference_model #(
   int window_cycles;
   int window_replies [2];
   int window_full_cycles [2];
+  int window_lane_cycles [2][LANES];
   int reset_cycles;
   int mbist_cycles;
   int available [2][LANES];
@@ -81,6 +82,8 @@ module rri_reference_model #(
       delivered[direction] = 0;
       window_replies[direction] = 0;
       window_full_cycles[direction] = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        window_lane_cycles[direction][lane] = 0;
       for (int lane = 0; lane < LANES; lane++)
         delivered_lane[direction][lane] = 0;
     end
@@ -303,6 +306,8 @@ module rri_reference_model #(
             end
             take_delivery(direction, lane, d2d_data[direction][320 * lane +: 320]);
             count++;
+            if (window_open)
+              window_lane_cycles[direction][lane]++;
           end else if (rst_n === 1'b1 && reset_cycles == 0 && d2d_valid[direction][lane] !== 1'b0) begin
             check_failed($sformatf("d2d%0d_valid[%0d] unknown, cycle %0d", direction, lane, cycle));
           end

@@ -17,7 +17,7 @@ module rri_top_tb;
   localparam int READY_WAIT = 32;           // rr_clk cycles from rst_n to ready
   localparam int RESET_LATENCY = 8;         // cycles for a reset edge to reach the logic
   localparam int BIST_CYCLES = 4096;        // clk cycles from mbist_en to done
-  localparam int BIST_SHORTEST = 6 * 128;   // six march elements over 128 words
+  localparam int BIST_ACCESSES = 10 * 128;  // March C- accesses over 128 words
   localparam int WORKLOAD_GOAL = 7600;      // replies per 1,000 cycles
   localparam int DRAIN_SLACK = 32;          // drain bound is N + 32 cycles
   localparam logic [31:0] ALL_LANES = (32'd1 << (2 * LANES)) - 1;
@@ -153,6 +153,7 @@ module rri_top_tb;
   logic                      receivers_checking;
   logic                      ring_checking;
   int unsigned               random_state;
+  logic [STOPS-1:0]          enable_written;
 
   // SLICES
   for (genvar slice = 0; slice < 8; slice++) begin : gen_slice
@@ -299,25 +300,48 @@ module rri_top_tb;
     mbist_en = 1'b0;
   endtask
 
-  // The bound is counted in rr_clk cycles because the first settings round paces it.
+  // The bound is counted in rr_clk cycles because the first settings round paces it. Every stop leaves reset
+  // in the same cycle and runs the same handshake, so stops whose lane enables were never written raise
+  // ready together. A written stop may take a cycle more to take over its enables.
   task automatic wait_ready(input int limit_rr_cycles, input string where);
     int start;
+    int rise [8];
+    int common;
     start = u_ring.cycle;
-    while (slice_ready !== 8'hFF && u_ring.cycle - start < limit_rr_cycles)
+    foreach (rise[slice])
+      rise[slice] = (slice_ready[slice] === 1'b1) ? -1 : 0;
+    while (slice_ready !== 8'hFF && u_ring.cycle - start < limit_rr_cycles) begin
       @(negedge clk);
+      foreach (rise[slice])
+        if (rise[slice] == 0 && slice_ready[slice] === 1'b1)
+          rise[slice] = u_model.cycle;
+    end
     if (slice_ready !== 8'hFF)
       check_failed($sformatf("%s: slice ready %b still low %0d rr_clk cycles later", where, slice_ready,
                              limit_rr_cycles));
+    common = 0;
+    foreach (rise[slice])
+      if (rise[slice] > 0 && !enable_written[slice / 2]) begin
+        if (common == 0)
+          common = rise[slice];
+        else if (rise[slice] != common)
+          check_failed($sformatf("%s: slice %0d ready rose at cycle %0d, other slices with the same settings at %0d",
+                                 where, slice, rise[slice], common));
+      end
   endtask
 
-  // Both resets together at the given lengths, then the ports are checked from then on.
+  // Both resets together at the given lengths, then the ports are checked from then on. rst_n also stays
+  // low until rr_rst_n has been low for its minimum, the order that power-up requires.
   task automatic reset_both(input int clk_cycles, input int rr_cycles);
     @(negedge clk);
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
     fork
       begin
-        wait_cycles(clk_cycles);
+        fork
+          wait_cycles(clk_cycles);
+          wait_rr_cycles(RR_RESET_CYCLES);
+        join
         @(negedge clk);
         rst_n = 1'b1;
       end
@@ -396,6 +420,8 @@ module rri_top_tb;
     beats[15:0] = frame_command(1'b1, node, address);
     beats[31:16] = value[15:0];
     beats[47:32] = value[31:16];
+    if (address == 2 && node > 0 && node <= STOPS)
+      enable_written[node - 1] = 1'b1;
     ring_transfer(beats, 3, returned, what);
     if (returned.length != 3 || returned.beats[47:0] !== beats[47:0])
       check_failed($sformatf("%s: frame came back changed (%0d beats %012h)", what, returned.length,
@@ -466,6 +492,9 @@ module rri_top_tb;
     u_model.window_replies[1] = 0;
     u_model.window_full_cycles[0] = 0;
     u_model.window_full_cycles[1] = 0;
+    for (int direction = 0; direction < 2; direction++)
+      for (int lane = 0; lane < LANES; lane++)
+        u_model.window_lane_cycles[direction][lane] = 0;
     @(posedge clk);
     u_model.window_open = 1;
     wait_cycles(cycles);
@@ -582,9 +611,9 @@ module rri_top_tb;
   endtask
 
   // RUN: RESERVATION
-  // Each slice keeps one lane of the direction, so two upstream stops offer two replies a cycle to a lane
-  // that carries one. Every slot then reaches stops 2 and 3 full, and a reply of theirs leaves only through a
-  // mark: none with marking off, and one per lane per wait-and-loop time otherwise.
+  // Each slice keeps one lane of the direction, so stop 0 alone fills every slot of that lane. Every slot then
+  // reaches stops 1 to 3 full, and a reply of theirs leaves only through a mark: none with marking off, and
+  // one per lane per wait-and-loop time otherwise.
   task automatic starved_lanes(input int direction, input int pick);
     logic [31:0] value;
     int lanes [2];
@@ -619,13 +648,13 @@ module rri_top_tb;
         wait_settings();
         wait_cycles(50);
       end
-      for (int stop = 2; stop < STOPS; stop++)
+      for (int stop = 1; stop < STOPS; stop++)
         for (int half = 0; half < 2; half++)
           earlier[stop][half] = u_model.delivered_stop_lane[stop][direction][lanes[half]];
       wait_cycles(window);
       low = (counts[index] == 255) ? 0 : window / (counts[index] + 28) - 1;
       high = (counts[index] == 255) ? 0 : window / (counts[index] + 13) + 1;
-      for (int stop = 2; stop < STOPS; stop++)
+      for (int stop = 1; stop < STOPS; stop++)
         for (int half = 0; half < 2; half++) begin
           int got;
           got = u_model.delivered_stop_lane[stop][direction][lanes[half]] - earlier[stop][half];
@@ -641,8 +670,52 @@ module rri_top_tb;
     write_all_stops(2, ALL_LANES);
   endtask
 
+  // The other lanes of the direction stall and fill the overflow queue, and the drain then claims each
+  // credit of the flowing lane that a held slot leaves. Stop 0 sees only empty slots, so its slice on that
+  // lane keeps only that lane: it then reaches the port through its own marks and nothing of it is drained.
+  task automatic one_lane_flowing(input int direction, input int lane);
+    int half;
+    int first;
+    int earlier [STOPS];
+    logic [31:0] value;
+    half = (lane > last_lane(0, LANES)) ? 1 : 0;
+    value = ALL_LANES;
+    for (int other = first_lane(half, LANES); other <= last_lane(half, LANES); other++)
+      if (other != lane)
+        value[direction * LANES + other] = 1'b0;
+    register_write(1, 2, value);
+    wait_settings();
+    for (int other = 0; other < LANES; other++)
+      receiver_stall[direction][other] = other != lane;
+    set_traffic(100, direction + 1);
+    wait_cycles(300);
+    first = u_model.delivered_stop_half[0][half];
+    for (int round = 0; round < 2; round++) begin
+      for (int stop = 0; stop < STOPS; stop++)
+        earlier[stop] = u_model.delivered_stop_half[stop][half];
+      wait_cycles(300);
+      for (int stop = 0; stop < STOPS; stop++) begin
+        int got;
+        got = u_model.delivered_stop_half[stop][half] - earlier[stop];
+        $display("reservation: only d2d%0d lane %0d returning credits, stop %0d slice %0d delivered %0d replies in 300 cycles",
+                 direction, lane, stop, half, got);
+        if (got < 300 / (32 + 28) - 1)
+          check_failed($sformatf("reservation: only d2d%0d lane %0d returning credits, stop %0d slice %0d delivered %0d replies in 300 cycles, at least %0d expected",
+                                 direction, lane, stop, half, got, 300 / (32 + 28) - 1));
+      end
+    end
+
+    // one mark at a time, each waiting past the count and then a loop
+    if (u_model.delivered_stop_half[0][half] - first > 600 / (32 + 13) + 1)
+      check_failed($sformatf("reservation: only d2d%0d lane %0d returning credits, stop 0 slice %0d delivered %0d replies in 600 cycles, more than its marks allow (%0d)",
+                             direction, lane, half, u_model.delivered_stop_half[0][half] - first, 600 / (32 + 13) + 1));
+    stop_traffic();
+    set_receivers(1, 1'b0);
+    drain(4000, "reservation stall");
+    register_write(1, 2, ALL_LANES);
+  endtask
+
   task automatic test_reservation();
-    logic [7:0] release_senders [2] = '{8'hFC, 8'h3F};
     int counts [4];
     int earlier [STOPS];
     int window;
@@ -684,59 +757,95 @@ module rri_top_tb;
       for (int pick = 0; pick < 2; pick++)
         starved_lanes(direction, pick);
 
-    // lanes 1 and up stalled while lane 0 returns credits
-    // Slice 0 loses lane 1, so each of its replies in direction 0 has waited at the head of a lane-0 bank.
+    // every other lane of the direction stalled
     write_all_stops(1, 32);
-    write_all_stops(2, ALL_LANES & ~32'h2);
     wait_settings();
-    for (int lane = 1; lane < LANES; lane++)
-      receiver_stall[0][lane] = 1'b1;
-    set_traffic(100, 1);
-    wait_cycles(300);
-    for (int round = 0; round < 4; round++) begin
-      for (int stop = 0; stop < STOPS; stop++)
-        earlier[stop] = u_model.delivered_stop_half[stop][0];
-      wait_cycles(300);
-      for (int stop = 0; stop < STOPS; stop++) begin
-        int got;
-        got = u_model.delivered_stop_half[stop][0] - earlier[stop];
-        $display("reservation: lanes 1 and up stalled, stop %0d slice 0 delivered %0d replies in 300 cycles", stop,
-                 got);
-        if (got < 300 / (32 + 28) - 1)
-          check_failed($sformatf("reservation: stop %0d slice 0 delivered %0d replies in 300 cycles with lane 0 returning credits, at least %0d expected",
-                                 stop, got, 300 / (32 + 28) - 1));
-      end
-    end
+    for (int direction = 0; direction < 2; direction++)
+      for (int lane = 0; lane < LANES; lane++)
+        one_lane_flowing(direction, lane);
+
+    // after all those bookings each overflow queue still takes its full depth
+    set_receivers(1, 1'b1);
+    set_traffic(100, 3);
+    wait_cycles(150);
     stop_traffic();
+    wait_cycles(300);
+    register_expect(0, 2, 32'h8080, "OVERFLOW with every credit stalled");
     set_receivers(1, 1'b0);
-    drain(4000, "reservation stall");
-    write_all_stops(2, ALL_LANES);
+    drain(4000, "reservation overflow fill");
 
     // held slots released at an empty bank
+    // Moderate load at a count of 0 leaves marks out at every stop, and a pause lets the banks empty
+    // through open slots while those marks are out. Each held slot must then come free on its next visit,
+    // or the other stops lose that slot on every loop once the silent stop's slices stay off. A slice
+    // prefers its lower lane while the banks are short, so a second pass keeps only the upper lanes.
     write_all_stops(1, 0);
-    wait_settings();
-    set_traffic(20, 0);
-    wait_cycles(600);
-    stop_traffic();
-    drain(1000, "reservation light traffic");
-    write_all_stops(1, 255);
-    wait_settings();
-
-    // A slot still held for a stop carries nothing for the others, so each window leaves out one end stop.
-    foreach (release_senders[index]) begin
-      set_traffic(100, 1);
-      slice_enable = release_senders[index];
-      wait_cycles(100);
-      measure_window(300);
-      $display("reservation: after light traffic, slices %02h sending, d2d0 carried %0d replies in %0d cycles",
-               release_senders[index], u_model.window_replies[0], u_model.window_cycles);
-      if (u_model.window_full_cycles[0] != u_model.window_cycles)
-        check_failed($sformatf("reservation: slices %02h sending, d2d0 below %0d replies a cycle in %0d of %0d cycles after held slots were due for release",
-                               release_senders[index], LANES, u_model.window_cycles - u_model.window_full_cycles[0],
-                               u_model.window_cycles));
-      stop_traffic();
-      drain(4000, "reservation");
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] enables;
+      enables = (pass == 0) ? ALL_LANES : upper_lanes();
+      write_all_stops(2, enables);
+      wait_settings();
+      for (int direction = 0; direction < 2; direction++)
+        for (int quiet = 0; quiet < STOPS; quiet++) begin
+          set_traffic(pass == 0 ? 40 : 20, direction + 1);
+          wait_cycles(200 + below(50));
+          stop_traffic();
+          wait_cycles(50);
+          set_traffic(100, direction + 1);
+          slice_enable[2 * quiet +: 2] = 2'b00;
+          wait_cycles(100);
+          measure_window(200);
+          for (int lane = 0; lane < LANES; lane++)
+            if (enables[direction * LANES + lane] && u_model.window_lane_cycles[direction][lane] != u_model.window_cycles)
+              check_failed($sformatf("reservation: stop %0d silent, d2d%0d lane %0d idle in %0d of %0d cycles after its held slots were due for release",
+                                     quiet, direction, lane,
+                                     u_model.window_cycles - u_model.window_lane_cycles[direction][lane],
+                                     u_model.window_cycles));
+          stop_traffic();
+          drain(4000, "reservation release");
+        end
     end
+    write_all_stops(2, ALL_LANES);
+    write_all_stops(1, 32);
+  endtask
+
+  // Each slice keeps only its upper lane in each direction, so a reply placed with the reset value (all
+  // lanes, lowest on a tie) lands in a lane that this word disables.
+  function automatic logic [31:0] upper_lanes();
+    logic [31:0] value;
+    value = '0;
+    for (int direction = 0; direction < 2; direction++)
+      for (int half = 0; half < 2; half++)
+        value[direction * LANES + last_lane(half, LANES)] = 1'b1;
+    return value;
+  endfunction
+
+  // The crossing may have a round out when the write lands, so the bench checks every reply taken from
+  // the end of the reset on, including the first one after ready rises.
+  task automatic reset_with_lane_writes(input logic [31:0] value);
+    int released;
+    set_traffic(100, 0);
+    wait_cycles(100 + below(50));
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    write_all_stops(2, value);
+    wait_cycles(below(40));
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = u_model.cycle;
+    for (int stop = 0; stop < STOPS; stop++)
+      u_model.lane_check_value[stop] = value;
+    u_model.lane_check_from = released;
+    u_model.lane_check = 1;
+    wait_ready(READY_WAIT, "lane enables written during rst_n");
+    $display("lane_enable: ready rose %0d cycles after rst_n with enables %02h written during the reset",
+             u_model.cycle - released, value);
+    run_and_check_slices(300, "traffic after enables written during rst_n");
+    stop_traffic();
+    drain(4000, "enables written during rst_n");
+    u_model.lane_check = 0;
+    check_settings("enables written during rst_n");
   endtask
 
   // RUN: LANE ENABLE
@@ -782,6 +891,11 @@ module rri_top_tb;
     stop_traffic();
     drain(4000, "lane enable drain of disabled lanes");
     check_settings("lane enables at the end");
+
+    // enables written during a long rst_n
+    write_all_stops(2, ALL_LANES);
+    wait_settings();
+    reset_with_lane_writes(upper_lanes());
   endtask
 
   // RUN: RESET OF CLK ALONE
@@ -901,34 +1015,70 @@ module rri_top_tb;
     register_check(0, 3, $sformatf("SCRATCH written after rr_rst_n at frame cycle %0d", offset));
   endtask
 
-  task automatic sweep_clk_reset_in_crossing(input int offset, input bit with_rr);
+  // A clk reset alone starts this many clk cycles after the write frame does, so it meets the frame and
+  // the settings rounds around it in every phase. A write that lands before rst_n ends must be in force
+  // from the first reply taken after it.
+  task automatic sweep_clk_reset_in_write(input int offset);
+    logic [31:0] value;
+    bit written;
+    value = (offset % 2 == 0) ? disable_lanes(0, 0, 1, LANES - 1) : disable_lanes(0, 1, 1, 0);
+    u_model.lane_check = 0;
+    written = 0;
+    fork
+      register_write(1, 2, value);
+      begin
+        // beat 2 passes the input register, then the stop 0 node takes it at the next edge
+        repeat (3) begin
+          @(posedge rr_clk);
+          while (rr_in_valid !== 1'b1)
+            @(posedge rr_clk);
+        end
+        @(posedge rr_clk);
+        written = 1;
+      end
+      begin
+        wait_cycles(offset);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES);
+        @(negedge clk);
+        rst_n = 1'b1;
+        if (written) begin
+          start_lane_check();
+          if (lane_enable_allowed(value, LANES))
+            u_model.lane_check_value[0] = value;
+        end
+      end
+    join
+    wait_ready(READY_WAIT, $sformatf("rst_n %0d cycles into a register write", offset));
+    register_check(1, 2, "lane enable after the reset");
+    u_model.lane_check = 0;
+  endtask
+
+  task automatic sweep_both_resets_after_write(input int offset);
     logic [31:0] value;
     value = (offset % 2 == 0) ? disable_lanes(0, 0, 1, LANES - 1) : disable_lanes(0, 1, 1, 0);
     register_write(1, 2, value);
     wait_cycles(offset);
     @(negedge clk);
     rst_n = 1'b0;
-    if (with_rr)
-      rr_rst_n = 1'b0;
+    rr_rst_n = 1'b0;
     fork
       begin
         wait_cycles(RESET_CYCLES);
         @(negedge clk);
         rst_n = 1'b1;
       end
-      if (with_rr) begin
+      begin
         wait_rr_cycles(RR_RESET_CYCLES);
         @(negedge rr_clk);
         rr_rst_n = 1'b1;
       end
     join
-    if (with_rr)
-      u_model.reset_registers();
-    wait_ready(with_rr ? FIRST_FRAME_WAIT + READY_WAIT : READY_WAIT,
-               $sformatf("rst_n %0d cycles into a settings round", offset));
-    if (with_rr)
-      wait_rr_cycles(FIRST_FRAME_WAIT);
-    register_check(1, 2, "lane enable after the reset");
+    u_model.reset_registers();
+    wait_ready(FIRST_FRAME_WAIT + READY_WAIT, $sformatf("both resets %0d cycles after a register write", offset));
+    wait_rr_cycles(FIRST_FRAME_WAIT);
+    register_check(1, 2, "lane enable after both resets");
   endtask
 
   task automatic test_reset_sweep();
@@ -938,10 +1088,13 @@ module rri_top_tb;
     clk_running = 1;
     rr_clk_running = 1;
 
-    // both resets at their shortest, from whatever state the simulator started the design in
+    // both resets at their shortest for power-up, from whatever state the simulator started the design in
     fork
       begin
-        wait_cycles(RESET_CYCLES);
+        fork
+          wait_cycles(RESET_CYCLES);
+          wait_rr_cycles(RR_RESET_CYCLES);
+        join
         @(negedge clk);
         rst_n = 1'b1;
       end
@@ -967,11 +1120,11 @@ module rri_top_tb;
     for (int offset = 0; offset < 3 + RR_LATENCY + 1; offset++)
       sweep_rr_reset_in_frame(offset);
 
-    // rst_n alone, then both, in each cycle of a settings round
-    for (int offset = 0; offset < 90; offset += 3)
-      sweep_clk_reset_in_crossing(offset + below(3), 0);
+    // rst_n alone across a register write and the settings rounds that follow it, then both resets
+    for (int offset = 0; offset < 132; offset += 3)
+      sweep_clk_reset_in_write(offset + below(3));
     for (int offset = 0; offset < 6; offset++)
-      sweep_clk_reset_in_crossing(offset * 11, 1);
+      sweep_both_resets_after_write(offset * 11);
 
     // the last settings are in force
     register_write(2, 2, disable_lanes(0, 1, 1, 0));
@@ -1113,6 +1266,7 @@ module rri_top_tb;
     logic [7:0] quiet_slices;
     logic [31:0] value;
     logic [31:0] expected;
+    logic [NODES-1:0] done_seen;
     if (!$value$plusargs("sram_fault=%s", fault_text))
       fault_text = "";
     expected = u_model.expected_mbist_register(fault_text);
@@ -1143,26 +1297,31 @@ module rri_top_tb;
       wait_cycles(RESET_CYCLES / 2);
       @(negedge clk);
       rst_n = 1'b1;
+      start_cycle = u_model.cycle;
       wait_cycles(RESET_LATENCY);
     end else begin
       mbist_en = 1'b1;
+      start_cycle = u_model.cycle;
     end
-    start_cycle = u_model.cycle;
     wait_cycles(12);
     set_traffic(100, 0);
     slice_enable = ~quiet_slices;
 
-    // March C- visits each of the 128 words in each of its six elements, so no engine can be done sooner
-    register_read(0, 1, value);
-    if (value[0] !== 1'b0)
-      check_failed($sformatf("mbist: MBIST %08h shows done early in the march", value));
-    for (int stop = 0; stop < STOPS; stop++) begin
-      register_read(stop + 1, 3, value);
-      if (value[1] !== 1'b0)
-        check_failed($sformatf("mbist: STATUS %08h of stop %0d shows done early in the march", value, stop));
+    // March C- makes ten accesses to each of the 128 words, so a read that shows done sooner is an engine
+    // that skipped part of the march.
+    done_seen = '0;
+    while (done_seen != '1 && u_model.cycle - start_cycle < BIST_CYCLES) begin
+      for (int node = 0; node < NODES; node++) begin
+        register_read(node, node == 0 ? 1 : 3, value);
+        if (value[node == 0 ? 0 : 1] === 1'b1 && !done_seen[node]) begin
+          done_seen[node] = 1'b1;
+          $display("mbist: node %0d first showed done %0d cycles after the start", node, u_model.cycle - start_cycle);
+          if (u_model.cycle - start_cycle < BIST_ACCESSES)
+            check_failed($sformatf("mbist: node %0d showed done %0d cycles after the start, before the %0d accesses of the march",
+                                   node, u_model.cycle - start_cycle, BIST_ACCESSES));
+        end
+      end
     end
-    if (u_model.cycle - start_cycle >= BIST_SHORTEST)
-      check_failed($sformatf("mbist: early status reads ended %0d cycles into the march", u_model.cycle - start_cycle));
 
     // done is due by the bound, and its status word needs one more crossing round
     wait_cycles(BIST_CYCLES - (u_model.cycle - start_cycle));
@@ -1299,9 +1458,16 @@ module rri_top_tb;
     test_clk_running = 0;
     receivers_checking = 1'b0;
     ring_checking = 1'b0;
+    enable_written = '0;
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
     drive_idle();
+
+    // The shift-clock generator clears on the falling edge of test_mode, which a two-state simulator never
+    // sees on an input that starts low, so test_mode starts high for a nanosecond with every clock stopped.
+    test_mode = 1'b1;
+    #1ns;
+    test_mode = 1'b0;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
