@@ -59,9 +59,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $serpentine $first $last]
 
-    # The few rr_clk flops of a chain go first, so that each chain crosses from
-    # one tree to the other at most once, through a lockup latch.
-    set ordered [concat [lsearch -all -inline -index 1 $members rr_clk] [lsearch -all -inline -index 1 $members clk]]
+    # The few rr_clk flops of a chain go last, so that each chain crosses from
+    # one tree to the other at most once, through a lockup latch. With them
+    # first, scan_in[7] reached an rr_clk flop through its buffer alone and
+    # missed hold in shift by 40 ps, since the scan inputs count from the clk
+    # registers' mean.
+    set ordered [concat [lsearch -all -inline -index 1 $members clk] [lsearch -all -inline -index 1 $members rr_clk]]
 
     # A chain must not end on the first stage of a synchronizer, whose capture in
     # the last shift would read a crossing.
@@ -139,8 +142,15 @@ foreach chain $chains {
     $buffer_input disconnect
     $buffer_input connect $gated
     place_near $gate $buffer_input
+    $port_buffer setDoNotTouch 1
     incr index
 }
+
+# The scan ports are held by case analysis in the flow's constraints, so
+# repair would take their buffers for idle logic. The scan_out port buffers
+# are kept in the loop above, and the tree stage keeps the output gates once
+# it has ordered the chains.
+set_dont_touch [get_cells scan_in_buffer_*]
 
 # Remove the tie cell that held scan_out low, once nothing reads it.
 foreach inst [$block getInsts] {

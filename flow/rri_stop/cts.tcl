@@ -4,10 +4,16 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M2-M6
 set report_dir $::env(REPORT_DIR)
 
-# SRAM CLOCK PINS
-# The tree builder would give the macros a tree of their own, balanced apart
-# from the registers. Their clock pins are taken off before the tree is built
-# and hung on the register tree afterwards.
+# EARLY SINKS
+# Two kinds of sink are taken off the clk net before the tree is built, so
+# that they can see the clock ahead of the other registers. The macro clock
+# pins aim at 30 ps early, which eases the macro's 50 ps hold on its inputs and
+# starts its read sooner. The first registers behind the clk input ports aim
+# at 25 ps early, because the port budget leaves no hold time outside the
+# partition (the input delay is 0 ps from the registers' mean arrival), and a
+# register at or after the mean would otherwise need two hold buffers on every
+# ring and slice bit.
+set clock_net [[$block findBTerm clk] getNet]
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -18,6 +24,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Port registers are found by walking forward from each port through at most
+# four logic cells.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(ring_in_|slice[01]_valid|slice[01]_data)} [$bterm getName]]} continue
+    set front [list [$bterm getNet]]
+    for {set depth 0} {$depth < 5 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    set clock_pin [$inst findITerm CLK]
+                    if {[[$iterm getMTerm] getName] eq "D" && [$clock_pin getNet] eq $clock_net} {
+                        dict set port_registers [string map {\\ ""} [$inst getName]] $clock_pin
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [string match DLL* $master] || [string match ICG* $master]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+}
+
+foreach iterm [dict values $port_registers] { $iterm disconnect }
+puts "early sinks: [llength $sram_pins] macro pins, [dict size $port_registers] port registers"
+
 # TREES
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -25,11 +64,14 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 estimate_parasitics -placement
 
 # Mean and extremes of the late arrival at the register clock pins of one clock,
-# at the slow corner.
-proc register_arrivals {clock} {
+# at the slow corner, with the port registers apart when asked.
+proc register_arrivals {clock {which all}} {
     set times {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[string match *u_macro/* [get_full_name $pin]]} continue
+        set name [string map {\\ ""} [get_full_name $pin]]
+        if {[string match *u_macro/* $name]} continue
+        set port [dict exists $::port_registers [file dirname $name]]
+        if {($which eq "ports" && !$port) || ($which eq "others" && $port)} continue
         set time [get_property $pin arrival_max_rise]
         if {$time ne "" && $time < 1e6} { lappend times $time }
     }
@@ -37,14 +79,93 @@ proc register_arrivals {clock} {
     return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
+puts "clk arrivals after the tree: [register_arrivals clk]"
+
+# EARLY TREES
+# The port registers and the macro clock pins get trees of their own, each from
+# a buffer beside the clk pin, so that they branch off ahead of the register
+# tree's root. Each tree is then delayed at its root, like the rr_clk tree,
+# until it comes no more than its lead ahead of the other registers' mean.
+proc early_root {name sinks} {
+    set bterm_box [[lindex [[$::block findBTerm clk] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_root"]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    foreach iterm $sinks { $iterm connect $net }
+    [$buffer findITerm A] connect [[$::block findBTerm clk] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$bterm_box xMin] [expr {[$bterm_box yMin] - round(6.0 * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set sram_sinks {}
+foreach entry $sram_pins { lappend sram_sinks [lindex $entry 0] }
+early_root port_clock [dict values $port_registers]
+early_root sram_clock $sram_sinks
+
+# Larger cells than in the register tree make these trees about 15 ps shorter,
+# which they need to come early enough. The same cells made the register tree
+# longer.
+clock_tree_synthesis -clk_nets [list port_clock sram_clock] -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -max_skew 30
+estimate_parasitics -placement
+
+proc pin_arrivals {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        set time [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {$time ne "" && $time < 1e6} { lappend times $time }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+proc add_root_delay {name} {
+    set root [$::block findInst "${name}_root"]
+    set input [[$root findITerm A] getNet]
+    dict incr ::root_delays $name
+    set count [dict get $::root_delays $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_delay_$count"]
+    set net [odb::dbNet_create $::block "${name}_delay_${count}_out"]
+    $net setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lassign [[$root findITerm A] getAvgXY] ok x y
+    $buffer setLocation $x [expr {$y - round(1.1 * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Each round delays the tree that is furthest ahead of its aim by one small
+# buffer, and measures again, since the registers' mean moves a little too.
+set root_delays {}
+set early_trees [list port_clock [dict values $port_registers] 25.0 sram_clock $sram_sinks 30.0]
+for {set round 0} {$round < 30} {incr round} {
+    lassign [register_arrivals clk others] mean
+    set worst ""
+    set worst_gap 4.0
+    foreach {name sinks lead} $early_trees {
+        lassign [pin_arrivals $sinks] early
+        set gap [expr {$mean - $lead - $early}]
+        if {$gap > $worst_gap} { set worst $name; set worst_gap $gap }
+    }
+    if {$worst eq ""} break
+    add_root_delay $worst
+    estimate_parasitics -placement
+}
+foreach {name sinks lead} $early_trees {
+    puts [format "%s: %.1f ps ahead of the registers' mean (aim %.0f ps)" $name \
+        [expr {[lindex [register_arrivals clk others] 0] - [lindex [pin_arrivals $sinks] 0]}] $lead]
+}
+
 # RR_CLK BALANCE
 # In shift both clock pins carry the same phase, so the small rr_clk tree is
 # delayed at its root until its registers see the clock when the clk registers
 # do. Each step puts one more buffer ahead of the tree.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_net [[$block findBTerm rr_clk] getNet]
+set rr_net [[$block findBTerm rr_clk] getNet]
 set bterm_box [[lindex [[$block findBTerm rr_clk] getBPins] 0] getBBox]
-lassign [register_arrivals clk] clk_mean
+lassign [register_arrivals clk others] clk_mean
 set delays 0
 while {1} {
     lassign [register_arrivals rr_clk] rr_mean
@@ -52,11 +173,11 @@ while {1} {
     set buffer [odb::dbInst_create $block $delay_master "rr_clk_delay_$delays"]
     set net [odb::dbNet_create $block "rr_clk_delay_${delays}_out"]
     $net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
+    foreach iterm [$rr_net getITerms] {
         $iterm disconnect
         $iterm connect $net
     }
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $rr_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation [$bterm_box xMin] [expr {[$bterm_box yMin] - round((4.0 + 1.1 * $delays) * $dbu)}]
     $buffer setPlacementStatus PLACED
@@ -65,99 +186,20 @@ while {1} {
 }
 puts [format "rr_clk balance: %d buffers, rr_clk mean %.1f ps against clk mean %.1f ps" $delays $rr_mean $clk_mean]
 
-# SRAM CLOCK PINS ON THE TREE
-# A macro clock pin loads as much as fifty register pins, so each macro gets a
-# buffer of its own for its two clock pins. The buffer hangs on the ungated net
-# of the clk tree nearby whose timing brings the macro pins about 30 ps ahead of
-# the registers' mean. No net takes more than one, which would slow the
-# registers under it. The early clock gives the macro's 50 ps hold on its
-# inputs a margin and starts its read sooner.
-set macro_lead 30.0
-proc ungated {inst} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set input [[$inst findITerm A] getNet]
-        if {[llength [$input getBTerms]]} { return [expr {[[lindex [$input getBTerms] 0] getName] eq "clk"}] }
-        set driver ""
-        foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set inst $driver
-    }
-    return 0
-}
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-    if {![ungated $inst]} continue
-    lassign [$output getAvgXY] ok x y
-    lappend taps [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
-}
-
-puts "clk arrivals after the tree and balance: [register_arrivals clk]"
-set target [expr {$clk_mean - $macro_lead}]
-set reach [expr {round(50.0 * $dbu)}]
-set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set sram_buffers {}
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    foreach pin {rclk wclk} { [$inst findITerm $pin] connect $net }
-    [$buffer findITerm Y] connect $net
-    lassign [[$inst findITerm rclk] getAvgXY] ok x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $buffer $inst $x $y]
-    incr index
-}
-
-# The first round takes 30 ps for the buffer, the later ones its measured delay.
-proc hook_sram_buffers {} {
-    set used {}
-    foreach entry $::sram_buffers {
-        lassign $entry buffer inst pin_x pin_y
-        set input [$buffer findITerm A]
-        set delay 30.0
-        if {[$input getNet] ne "NULL"} {
-            set delay [expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] \
-                - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-            $input disconnect
-        }
-        set best ""
-        set best_cost 1e9
-        foreach tap $::taps {
-            lassign $tap net time x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance > $::reach || [dict exists $used $net]} continue
-            set cost [expr {abs($time + $delay - $::target) + 0.1 * $distance / $::dbu}]
-            if {$cost < $best_cost} { set best_cost $cost; set best $net }
-        }
-        if {$best eq ""} { error "no clk tree net within reach of [$inst getName]" }
-        $input connect $best
-        dict set used $best 1
-    }
-}
-hook_sram_buffers
-detailed_placement
-foreach round {2 3} {
-    estimate_parasitics -placement
-    hook_sram_buffers
-}
-set_dont_touch [get_cells sram_clock_buffer_*]
-estimate_parasitics -placement
 detailed_placement
 check_placement
+estimate_parasitics -placement
 
-puts "clk arrivals with the SRAM buffers: [register_arrivals clk]"
+puts "clk arrivals with the early trees: all [register_arrivals clk], ports [register_arrivals clk ports], others [register_arrivals clk others], macros [pin_arrivals $sram_sinks]"
 
 # CHAIN ORDER BY ARRIVAL
-# Each chain is walked from its scan input, and every run of 16 neighbouring
+# Each chain is walked from its scan input, and every run of 64 neighbouring
 # flops of one tree is put in the order of their measured clock arrival, later
-# before earlier. A shift then never launches from an early branch into a late
-# one within a run, which spares most hold buffers on the scan paths.
+# before earlier and earlier before later by turns. A shift then launches
+# into a register that sees the clock at most a step later, also where two
+# runs meet: with every run falling, each run began with a jump of up to 45 ps
+# from the early port registers to the latest register, and those steps took
+# most of the scan hold buffers.
 proc scan_load {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -180,7 +222,7 @@ proc scan_load {net {depth 0}} {
     }
     return ""
 }
-set window 16
+set window 64
 set reordered 0
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
     set net [$block findNet "scan_chain_${chain}_in"]
@@ -203,10 +245,12 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
         set net [[$inst findITerm QN] getNet]
     }
     set order {}
+    set direction -decreasing
     foreach run $runs {
         if {[llength $run] > 1 && [string match SDFH* [[[lindex $run 0] getMaster] getName]]} {
             set run [lmap inst $run { list $inst [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] }]
-            set run [lmap entry [lsort -real -decreasing -index 1 $run] { lindex $entry 0 }]
+            set run [lmap entry [lsort -real $direction -index 1 $run] { lindex $entry 0 }]
+            set direction [expr {$direction eq "-decreasing" ? "-increasing" : "-decreasing"}]
         }
         lappend order {*}$run
     }
@@ -241,6 +285,7 @@ while {$removed} {
     }
 }
 puts "scan chains reordered by clock arrival: $reordered cells"
+set_dont_touch [get_cells scan_out_gate_*]
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean register arrival once the tree exists.
@@ -253,10 +298,21 @@ estimate_parasitics -placement
 # Setup at the slow corner, then hold at both corners with a margin for the
 # difference between this estimate and the extracted sign-off timing.
 set hold_margin 10
+# The scan inputs are held at 0 by case analysis too, which hides their wires
+# and their hold in shift from repair. While repair runs they are released and
+# counted from the registers' mean, as the shift constraints count them.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_in[*]}]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 puts "clk arrivals after setup repair: [register_arrivals clk]"
+# The delay cells (HB*xp67), which the flow bars elsewhere, give hold repair
+# about twice the delay of a BUFx2 in less area.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15 -warn_on_max_buffer_count
+set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -275,6 +331,9 @@ lassign [register_arrivals clk] mean low high count
 lassign [register_arrivals rr_clk] rr_mean rr_low rr_high rr_count
 lassign [macro_arrivals] sram_mean sram_low sram_high
 puts $summary [format "clk registers %d: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (slow corner)" $count $low $high $mean [expr {$high - $low}]]
+lassign [register_arrivals clk ports] port_mean port_low port_high port_count
+puts $summary [format "port registers %d: insertion %.1f to %.1f ps, mean %.1f ps (%.1f ps ahead of the registers)" \
+    $port_count $port_low $port_high $port_mean [expr {$mean - $port_mean}]]
 puts $summary [format "rr_clk registers %d: insertion %.1f to %.1f ps, mean %.1f ps" $rr_count $rr_low $rr_high $rr_mean]
 puts $summary [format "SRAM clock pins %d: insertion %.1f to %.1f ps, mean %.1f ps (%.1f ps ahead of the registers)" \
     [llength $sram_pins] $sram_low $sram_high $sram_mean [expr {$mean - $sram_mean}]]

@@ -21,4 +21,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(STAGE_OUT).v
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(STAGE_OUT).spef
+
+# In a session with two corners the extraction left one of them on estimated
+# wires, which read -27 ps of hold at SS where sign-off found +28 ps. The SPEF
+# is therefore read back for each corner.
+foreach corner $corners { read_spef -corner $corner $::env(STAGE_OUT).spef }
 stage_report final

@@ -9,7 +9,25 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # PORT BUFFERS
 # Every port that switches gets its own buffer, which sign-off asks for and which
 # keeps the top's wire off the partition's logic.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+# Outputs get BUFx4: they are kept from repair below, which can then no longer
+# size them, and a BUFx2 left 30 output pins over the 320 ps slew limit at SS.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Repair took the buffers of ring_in_held[3] and ring_in_owner[7] out in an
+# earlier run, which sign-off's port check failed. They keep their cell. The
+# scan ports are left to the chain stage, which rewires their buffers.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [$iterm getInst] }
+    }
+}
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+puts "port buffers kept: [llength $port_buffers]"
 
 # CHANNEL BRANCHES
 # The BIST buses and the other nets that reach the macro wrappers of every bank

@@ -28,13 +28,13 @@ STOP_FAST_final := $(FF_LIB_FILES)
 STOP_VIEW_STAGE ?= final
 STOP_CORNERS := SS TT FF
 
-.PHONY: synth-rri_stop place-rri_stop route-rri_stop gds-rri_stop views-rri_stop picture-rri_stop equiv-rri_stop check-floorplan check-floorplan-rri_stop clean-rri_stop
+.PHONY: signoff-rri_stop signoff-rri_stop-func signoff-rri_stop-shift synth-rri_stop place-rri_stop route-rri_stop gds-rri_stop views-rri_stop picture-rri_stop equiv-rri_stop check-floorplan check-floorplan-rri_stop clean-rri_stop
 synth-rri_stop: $(STOP_BUILD)/synth.v
 place-rri_stop: $(STOP_BUILD)/6_place.odb
 route-rri_stop: $(STOP_BUILD)/final.odb picture-rri_stop
 gds-rri_stop: $(STOP_BUILD)/final.gds
 views-rri_stop: $(STOP_BUILD)/rri_stop.lef $(STOP_CORNERS:%=$(STOP_BUILD)/rri_stop_%.lib)
-picture-rri_stop: $(STOP_BUILD)/rri_stop.png
+picture-rri_stop: $(STOP_BUILD)/rri_stop.png $(STOP_BUILD)/rri_stop_small.png
 check-floorplan: check-floorplan-rri_stop
 clean-rri_stop:
 	rm -rf $(STOP_BUILD)
@@ -130,7 +130,32 @@ equiv-rri_stop: $(STOP_BUILD)/$(STOP_EQUIV_STAGE).odb
 	$(EQUIV_CMD) > $(STOP_BUILD)/logs/equiv.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/equiv.log; exit 1; }
 	@tail -3 $(STOP_BUILD)/logs/equiv.log
 
+# The run records keep a copy under 200 kB.
+$(STOP_BUILD)/rri_stop_small.png: $(STOP_BUILD)/rri_stop.png
+	convert $< -resize 50% -colors 64 $@
+
 STOP_CHECK_STAGE ?= final
 check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb
 	DEF_FILE=$(STOP_BUILD)/$(STOP_CHECK_STAGE).def STAGE=$(STOP_CHECK_STAGE) \
 	$(OPENROAD_CMD) scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# The whole sign-off runs on the functional variant. The shift variant differs
+# only in its [power] table, so it runs power and IR drop alone. Both read a
+# copy of the macro's Liberty without power groups, so that each macro counts
+# exactly the configuration's macro_mw.
+SIGNOFF_JOBS ?= 4
+STOP_SIGNOFF_INPUTS := $(STOP_BUILD)/synth.v $(STOP_BUILD)/final.def $(STOP_BUILD)/final.gds \
+  $(STOP_BUILD)/fakeregfile_128x64.lib
+
+$(STOP_BUILD)/fakeregfile_128x64.lib: $(MACRO_LIB_FILES) $(STOP_FLOW)/strip_power.py
+	@mkdir -p $(@D)
+	python3 $(STOP_FLOW)/strip_power.py $< $@
+
+signoff-rri_stop: signoff-rri_stop-func signoff-rri_stop-shift
+
+signoff-rri_stop-func: $(STOP_SIGNOFF_INPUTS)
+	signoff run signoff/rri_stop.toml --out $(BUILD)/signoff/rri_stop -j $(SIGNOFF_JOBS)
+
+signoff-rri_stop-shift: $(STOP_SIGNOFF_INPUTS)
+	signoff run signoff/rri_stop.toml -D power=shift --only power,ir --out $(BUILD)/signoff/rri_stop-shift -j $(SIGNOFF_JOBS)
