@@ -14,9 +14,9 @@ CHECK_STAGE_rri_top ?= final
 # Stages with a built clock tree are timed with propagated clocks, and only a
 # routed stage reads the router's DRC report, so that an earlier stage never
 # picks up the report of an older run.
-TREE_STAGES_rri_stop := 8_cts 9_route final
+TREE_STAGES_rri_stop := 8_cts 9_route 9_eco final
 TREE_STAGES_rri_top := 6_cts final
-ROUTED_STAGES_rri_stop := 9_route final
+ROUTED_STAGES_rri_stop := 9_route 9_eco final
 ROUTED_STAGES_rri_top := final
 
 # TIMER LIBRARIES
@@ -65,7 +65,7 @@ $(LAYOUT_CHECK_DIR)/$(1)/flow_$(2).log: $(call mended_only,$(SS_LIB_FILES) $(FF_
 	SPEF_FILE=$(if $(filter final,$(CHECK_STAGE_$(1))),$(BUILD)/$(1)/final.spef) \
 	TREE_BUILT=$(if $(filter $(CHECK_STAGE_$(1)),$(TREE_STAGES_$(1))),1,0) \
 	SDC_FILE=constraints/$(1).$(2).sdc \
-	DRC_REPORT="$(if $(filter $(CHECK_STAGE_$(1)),$(ROUTED_STAGES_$(1))),$$(firstword $$(wildcard $(BUILD)/$(1)/reports/*route_drc.rpt)))" \
+	DRC_REPORT="$(if $(filter $(CHECK_STAGE_$(1)),$(ROUTED_STAGES_$(1))),$$(firstword $$(wildcard $(BUILD)/$(1)/reports/$(CHECK_STAGE_$(1))_drc.rpt $(BUILD)/$(1)/reports/*route_drc.rpt)))" \
 	MACRO_LEFS="$(call level_lefs,$(1))" \
 	SS_LIB_FILES="$(call level_libs,$(1),SS)" FF_LIB_FILES="$(call level_libs,$(1),FF)" \
 	$$(OPENROAD_CMD) scripts/check_flow.tcl > $$@ 2>&1 \

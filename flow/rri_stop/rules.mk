@@ -6,7 +6,7 @@ STOP_FLOW := flow/rri_stop
 STOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STOP_SDC := constraints/rri_stop.func.sdc
 STOP_SDC_FILES := $(wildcard constraints/rri_stop.*.sdc)
-STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place 7_chains 8_cts 9_route final
+STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place 7_chains 8_cts 9_route 9_eco final
 STOP_SCRIPT_1_floorplan := floorplan.tcl
 STOP_SCRIPT_2_macros := macros.tcl
 STOP_SCRIPT_3_grid := grid.tcl
@@ -16,11 +16,13 @@ STOP_SCRIPT_6_place := place.tcl
 STOP_SCRIPT_7_chains := chains.tcl
 STOP_SCRIPT_8_cts := cts.tcl
 STOP_SCRIPT_9_route := route.tcl
+STOP_SCRIPT_9_eco := eco.tcl
 STOP_SCRIPT_final := final.tcl
 
 # Stages from the clock tree on time hold at the fast corner as well.
 STOP_FAST_8_cts := $(FF_LIB_FILES)
 STOP_FAST_9_route := $(FF_LIB_FILES)
+STOP_FAST_9_eco := $(FF_LIB_FILES)
 STOP_FAST_final := $(FF_LIB_FILES)
 
 # Views (LEF and Liberty) come from the routed database. Before that exists, an
@@ -38,6 +40,10 @@ picture-rri_stop: $(STOP_BUILD)/rri_stop.png $(STOP_BUILD)/rri_stop_small.png
 check-floorplan: check-floorplan-rri_stop
 clean-rri_stop:
 	rm -rf $(STOP_BUILD)
+
+# The partition's layout runs on four threads, so that it repeats exactly
+# beside the top's runs on one machine. The setting is private to its files.
+$(STOP_BUILD)/%: private PNR_THREADS := 4
 
 # SYNTHESIS
 $(STOP_BUILD)/synth.sum: $(STOP_RTL) $(STOP_SDC_FILES) $(SYNTH_SCRIPT) FORCE
@@ -58,14 +64,14 @@ $(STOP_BUILD)/synth.v: $(STOP_BUILD)/synth.sum
 
 define stop_stage
 $(STOP_BUILD)/$(1).sum: $(2) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) $(STOP_FLOW)/open.tcl $(STOP_SDC_FILES) FORCE
-	$$(call content_stamp,$(SS_LIB_FILES) $(STOP_FAST_$(1)) $(MACRO_LIB_FILES) $(DONT_USE) $(PNR_THREADS))
+	$$(call content_stamp,$(SS_LIB_FILES) $(STOP_FAST_$(1)) $(MACRO_LIB_FILES) $(DONT_USE) $$(PNR_THREADS))
 
 $(STOP_BUILD)/$(1).odb: $(STOP_BUILD)/$(1).sum
 	@mkdir -p $(STOP_BUILD)/reports $(STOP_BUILD)/logs
 	@echo "layout stage $(1) of rri_stop"
 	DESIGN=rri_stop STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(STOP_BUILD)/$(1) SDC_FILE=$(STOP_SDC) \
 	LIB_FILES="$(SS_LIB_FILES)" FAST_LIB_FILES="$(STOP_FAST_$(1))" REPORT_DIR=$(STOP_BUILD)/reports \
-	$(PNR_CMD) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) > $(STOP_BUILD)/logs/$(1).log 2>&1 \
+	$$(PNR_CMD) $(STOP_FLOW)/$(STOP_SCRIPT_$(1)) > $(STOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(STOP_BUILD)/logs/$(1).log; exit 1; }
 	@test -s $(STOP_BUILD)/$(1).def
 endef
@@ -78,7 +84,8 @@ $(eval $(call stop_stage,6_place,$(STOP_BUILD)/5_scan.odb))
 $(eval $(call stop_stage,7_chains,$(STOP_BUILD)/6_place.odb))
 $(eval $(call stop_stage,8_cts,$(STOP_BUILD)/7_chains.odb))
 $(eval $(call stop_stage,9_route,$(STOP_BUILD)/8_cts.odb))
-$(eval $(call stop_stage,final,$(STOP_BUILD)/9_route.odb))
+$(eval $(call stop_stage,9_eco,$(STOP_BUILD)/9_route.odb))
+$(eval $(call stop_stage,final,$(STOP_BUILD)/9_eco.odb))
 
 # VIEWS
 # The views are timed from an SDC without set_driving_cell: the abstract would
