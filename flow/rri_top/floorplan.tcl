@@ -133,6 +133,19 @@ foreach direction {0 1} {
     lset row_y $direction [snap_down $y $grid]
 }
 
+# Each macro then moves a few nanometres east, until the nearest M5 track west
+# of its pin edge lies 12 nm from it and none runs over the pins. The router
+# reaches every pin on M4 from the channel; a via dropped from an M5 track onto
+# a pin pushes its M4 enclosure into the macro's supply bars, which left 2,600
+# faults along the pin edges in the first detailed route.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+proc off_track {x} {
+    set phase [expr {($x - $::m5_origin) % $::m5_pitch}]
+    return [expr {$x + ([dbu 0.012] - $phase + $::m5_pitch) % $::m5_pitch}]
+}
+
 dict for {direction macros} $queues {
     set by_name {}
     foreach macro $macros { dict set by_name [$macro getName] $macro }
@@ -140,7 +153,7 @@ dict for {direction macros} $queues {
     set x $row_x
     foreach macro $macros {
         $macro setOrient R0
-        $macro setLocation [dbu $x] [dbu [lindex $row_y $direction]]
+        $macro setLocation [off_track [dbu $x]] [dbu [lindex $row_y $direction]]
         $macro setPlacementStatus FIRM
         set x [expr {$x + $macro_pitch}]
     }

@@ -59,7 +59,11 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -p
     -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# pdngen's default V5 to V7 cuts stand closer than the deck's V6.S rules allow.
+# The stacks are kept to one row of cuts: a full stack under a 1.2 um M8 strap
+# closes 19 M6 tracks every 5.4 um, and over the overflow macros M6 is the only
+# layer left for the 2,560 D2D wires, so the global router ran short there.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 1
 # The default M8 to M9 cuts stand closer than the deck allows.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -78,8 +82,8 @@ foreach stop $stops {
     add_pdn_stripe -grid [$stop getName] -layer M7 -width 0.544 -spacing 2.0 -pitch $pair_pitch -offset 1.0 \
         -starts_with POWER
     # The default M6 to M7 cuts stand 34 nm apart, under the deck's 45 nm.
-    add_pdn_connect -grid [$stop getName] -layers {M6 M7} -cut_pitch 0.078
-    add_pdn_connect -grid [$stop getName] -layers {M7 M8} -cut_pitch 0.078
+    add_pdn_connect -grid [$stop getName] -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid [$stop getName] -layers {M7 M8} -cut_pitch {0.34 0.08}
 }
 
 # OVERFLOW MACROS

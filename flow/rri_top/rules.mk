@@ -13,10 +13,19 @@ TOP_SCRIPT_3_grid := grid.tcl
 TOP_SCRIPT_4_scan := scan.tcl
 TOP_SCRIPT_5_place := place.tcl
 TOP_SOURCED_5_place := $(TOP_FLOW)/stitch.tcl
+TOP_SCRIPT_6_cts := cts.tcl
+TOP_SCRIPT_7_route := route.tcl
+TOP_SCRIPT_final := final.tcl
 
-# The partitions enter by their abstract and their slow timing view.
+# Stages from the clock tree on time hold at the fast corner as well.
+TOP_FAST_6_cts := $(FF_LIB_FILES)
+TOP_FAST_7_route := $(FF_LIB_FILES)
+TOP_FAST_final := $(FF_LIB_FILES)
+
+# The partitions enter by their abstract and their timing views.
 TOP_STOP_LEF := $(BUILD)/rri_stop/rri_stop.lef
 TOP_STOP_LIB := $(BUILD)/rri_stop/rri_stop_SS.lib
+TOP_STOP_FAST_LIB := $(BUILD)/rri_stop/rri_stop_FF.lib
 
 # The top's runs share the machine with the partition's, so they take four
 # threads. The setting is private, so that a partition view that the top asks
@@ -24,9 +33,12 @@ TOP_STOP_LIB := $(BUILD)/rri_stop/rri_stop_SS.lib
 $(TOP_BUILD)/%: private PNR_THREADS := 4
 $(TOP_BUILD)/%: private SYNTH_THREADS := 4
 
-.PHONY: synth-rri_top place-rri_top timing-rri_top picture-rri_top clean-rri_top
+.PHONY: synth-rri_top place-rri_top cts-rri_top route-rri_top gds-rri_top signoff-rri_top timing-rri_top picture-rri_top clean-rri_top
 synth-rri_top: $(TOP_BUILD)/synth.v
 place-rri_top: $(TOP_BUILD)/5_place.odb timing-rri_top picture-rri_top
+cts-rri_top: $(TOP_BUILD)/6_cts.odb
+route-rri_top: $(TOP_BUILD)/final.odb
+gds-rri_top: $(TOP_BUILD)/final.gds
 timing-rri_top: $(TOP_MODES:%=$(TOP_BUILD)/reports/timing_%.txt)
 picture-rri_top: $(TOP_BUILD)/rri_top.png
 clean-rri_top:
@@ -53,17 +65,17 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 # Each stage reads the database of the one before and writes its own .odb and
 # .def, so a run restarts from the first stage whose inputs changed.
 TOP_STAGE_ENV = DESIGN=rri_top SDC_FILE=$(TOP_SDC) LIB_FILES="$(SS_LIB_FILES)" \
-	STOP_LEF=$(TOP_STOP_LEF) STOP_LIB=$(TOP_STOP_LIB) REPORT_DIR=$(TOP_BUILD)/reports
+	STOP_LEF=$(TOP_STOP_LEF) STOP_LIB=$(TOP_STOP_LIB) STOP_FAST_LIB=$(TOP_STOP_FAST_LIB) REPORT_DIR=$(TOP_BUILD)/reports
 
 define top_stage
 $(TOP_BUILD)/$(1).sum: $(2) $(TOP_FLOW)/$(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) $(TOP_FLOW)/open.tcl $(TOP_SDC_FILES) \
-		$(TOP_STOP_LEF) $(TOP_STOP_LIB) FORCE
-	$$(call content_stamp,$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE) $$(PNR_THREADS))
+		$(TOP_STOP_LEF) $(TOP_STOP_LIB) $(if $(TOP_FAST_$(1)),$(TOP_STOP_FAST_LIB)) FORCE
+	$$(call content_stamp,$(SS_LIB_FILES) $(TOP_FAST_$(1)) $(MACRO_LIB_FILES) $(DONT_USE) $$(PNR_THREADS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
 	@echo "layout stage $(1) of rri_top"
-	$(TOP_STAGE_ENV) STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(TOP_BUILD)/$(1) \
+	$(TOP_STAGE_ENV) STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(TOP_BUILD)/$(1) FAST_LIB_FILES="$(TOP_FAST_$(1))" \
 	$$(PNR_CMD) $(TOP_FLOW)/$(TOP_SCRIPT_$(1)) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@test -s $(TOP_BUILD)/$(1).def
@@ -73,6 +85,21 @@ $(eval $(call top_stage,2_pins,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call top_stage,3_grid,$(TOP_BUILD)/2_pins.odb))
 $(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_grid.odb))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan.odb))
+$(eval $(call top_stage,6_cts,$(TOP_BUILD)/5_place.odb))
+$(eval $(call top_stage,7_route,$(TOP_BUILD)/6_cts.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/7_route.odb))
+
+# GDS
+# The partitions' own streams fill their cells, and the register-file macros,
+# which have no drawn layout, stay empty for sign-off to treat as black boxes.
+# The stream reader takes relative LEF paths from the DEF's folder, so the
+# partition's abstract is given by its full path.
+TOP_CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(THRESHOLD_TAG_$(vt))_220121a.gds)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/stream.py $(BUILD)/rri_stop/final.gds
+	DEF_FILE=$(TOP_BUILD)/final.def GDS_FILE=$@ EMPTY_CELLS='^fakeregfile_.*$$' \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(TOP_STOP_LEF))" CELL_GDS="$(TOP_CELL_GDS)" \
+	BLOCK_GDS=$(BUILD)/rri_stop/final.gds \
+	klayout -zz -r $(TOP_FLOW)/stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 # TIMING BY MODE
 # One session a mode, at the slow corner, on the placed database.
@@ -82,8 +109,31 @@ $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.t
 	$(PNR_CMD) $(TOP_FLOW)/timing.tcl > $(TOP_BUILD)/logs/timing_$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/timing_$*.log; exit 1; }
 
+# SIGN-OFF
+# The feed points follow the routed grid and the bump list of the grid stage.
+# Power and drop read the register file's Liberty without its power groups.
+# The functional variant runs whole, the shift variant its power and drop.
+# SIGNOFF_LOCK names a lock file where runs must not overlap on the machine.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOCK ?=
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run
+
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/power_sources.py
+	python3 $(TOP_FLOW)/power_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/bumps.txt $@
+
+$(TOP_BUILD)/fakeregfile_128x64.lib: $(MACRO_LIB_FILES) $(TOP_FLOW)/liberty_without_power.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/liberty_without_power.py $< $@
+
+signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib
+	status=0; \
+	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/rri_top.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/rri_top-shift \
+	  -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
+
 # PICTURE
-TOP_PICTURE_STAGE ?= 5_place
+TOP_PICTURE_STAGE ?= final
 $(TOP_BUILD)/rri_top.png: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	DEF_FILE=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS) $(TOP_STOP_LEF)" \

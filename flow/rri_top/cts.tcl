@@ -1,0 +1,531 @@
+source flow/rri_top/open.tcl
+
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set report_dir $::env(REPORT_DIR)
+set stops [stop_instances]
+set stop_master [[lindex $stops 0] getMaster]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# CLOCK ROOTS
+# The clock cell of each clock_mux is the one whose input sits on the clk or
+# rr_clk port net. A partition's muxes stand in the north strip right above its
+# clk and rr_clk pins. A group's mux stands at the centre of the box around the
+# cells that it clocks, which keeps its longest branch short; group 2 spans the
+# outline from the closing registers in the west strip to its overflow queue.
+set roots {}
+foreach port {clk rr_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(u_clock_mux_[^.]+)\.} [$inst getName] -> mux]} { dict set roots $mux $inst }
+    }
+}
+if {[dict size $roots] != 13} { error "expected 13 clock roots, found [dict size $roots]" }
+
+dict for {mux inst} $roots {
+    set stop_pin ""
+    set low_x 1e12
+    set high_x -1e12
+    set low_y 1e12
+    set high_y -1e12
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getInst] getMaster] eq $stop_master} { set stop_pin $iterm }
+        lassign [$iterm getAvgXY] ok x y
+        set low_x [expr {min($low_x, $x)}]
+        set high_x [expr {max($high_x, $x)}]
+        set low_y [expr {min($low_y, $y)}]
+        set high_y [expr {max($high_y, $y)}]
+    }
+    if {$stop_pin ne ""} {
+        lassign [$stop_pin getAvgXY] ok x y
+        set y [expr {[[[$stop_pin getInst] getBBox] yMax] + [dbu 1.08]}]
+    } else {
+        set x [expr {($low_x + $high_x) / 2}]
+        set y [expr {($low_y + $high_y) / 2}]
+    }
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the overflow macros a tree of their own, balanced
+# apart from the registers. Their clock pins are taken off before the tree is
+# built and hung on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend sram_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# TREES
+# Clock wires are priced on M5 to M7, where they will be routed; on the lower
+# layers the tree builder spaces its buffers about 40 um apart over the long
+# runs of the top.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# TRUNKS
+# The tree builder balances the whole clock from the port and delays the roots
+# near it to match the farthest, so the trunk from each port to its clock_mux
+# cells is replaced by one repeater line a root. Each line runs from the port to
+# the north strip, along it, and down to the root, with a BUFx12f every 100 um.
+# Every root is then delayed ahead of its mux until its registers see the edge
+# when the latest root's do (BALANCE).
+proc trunk_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend cells $inst {*}[trunk_cells [output_net $inst]]
+        }
+    }
+    return $cells
+}
+
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_pitch [dbu 100.0]
+set spine_y [expr {[[[lindex $stops 0] getBBox] yMax] + [dbu 6.0]}]
+set trunk_buffers {}
+set trunk_ends {}
+
+proc add_buffer {master name input x y} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::trunk_buffers [$buffer getName]
+    return $net
+}
+
+# Points every pitch along a path of straight legs, from its start.
+proc polyline_points {corners pitch} {
+    set points {}
+    set next 0.0
+    set done 0.0
+    for {set leg 0} {$leg + 3 < [llength $corners]} {incr leg 2} {
+        lassign [lrange $corners $leg [expr {$leg + 3}]] x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next <= $done + $length && ($length > 0 || $next == 0.0)} {
+            set share [expr {$length > 0 ? ($next - $done) / double($length) : 0.0}]
+            lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+            set next [expr {$next + $pitch}]
+        }
+        set done [expr {$done + $length}]
+    }
+    return $points
+}
+
+# A repeater line from a net at (x, y) to the given pins of one cell, with the
+# first repeater at the start, so that a weak driver sees a short wire, and the
+# last beside the cell.
+proc repeater_line {net x y pins name} {
+    lassign [[lindex $pins 0] getAvgXY] ok end_x end_y
+    set corners [list $x $y $x $::spine_y $end_x $::spine_y $end_x $end_y]
+    set index 0
+    foreach point [polyline_points $corners $::repeater_pitch] {
+        set net [add_buffer $::repeater_master ${name}_$index $net {*}$point]
+        incr index
+    }
+    set net [add_buffer $::repeater_master ${name}_$index $net [expr {$end_x - [dbu 3.0]}] $end_y]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Where a repeater line from a port starts: at the port, pulled into the core.
+proc port_point {port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    list [expr {max([$core xMin], min($x, [$core xMax]))}] [expr {max([$core yMin], min($y, [$core yMax] - [dbu 1.0]))}]
+}
+
+foreach port {clk rr_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    foreach inst [trunk_cells $port_net] {
+        set net [output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    lassign [port_point $port] port_x port_y
+    set root_net [add_buffer $repeater_master ${port}_trunk_root $port_net $port_x $port_y]
+
+    dict for {mux inst} $roots {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { lappend pins $iterm }
+        }
+        if {[llength $pins]} { dict set trunk_ends $mux [repeater_line $root_net $port_x $port_y $pins ${mux}_trunk] }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# One more BUFx4 (about 25 ps) at the end of a repeater line, beside its root;
+# returns the new end.
+proc delay_line_end {net mux name} {
+    set buffer [odb::dbInst_create $::block $::delay_master $name]
+    set next [odb::dbNet_create $::block "${name}_out"]
+    $next setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    lassign [[[dict get $::roots $mux] findITerm Y] getAvgXY] ok x y
+    $buffer setLocation [expr {$x - [dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend ::delay_buffers [$buffer getName]
+    return $next
+}
+set delay_buffers {}
+
+# CLOCK SINKS BY ROOT
+# Every clock sink under a root: register and macro clock pins and the
+# partitions' clock pins, found down through the tree's buffers and inverters
+# and through clock gates.
+proc root_sinks {net {depth 0}} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG)} $master] && $depth < 60} {
+            set output [output_net $inst]
+            if {$output ne "NULL"} { lappend sinks {*}[root_sinks $output [expr {$depth + 1}]] }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+# Insertion of a partition clock pin from its view: the max_clock_tree_path arc
+# of the pin, at the slew that the pin sees.
+proc view_insertion {library pin slew} {
+    if {![dict exists $::view_tables $pin]} { dict set ::view_tables $pin [view_table $library $pin] }
+    lassign [dict get $::view_tables $pin] slews times
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    set low [lindex $slews [expr {$i - 1}]]
+    set high [lindex $slews $i]
+    set share [expr {($slew - $low) / ($high - $low)}]
+    return [expr {[lindex $times [expr {$i - 1}]] + $share * ([lindex $times $i] - [lindex $times [expr {$i - 1}]])}]
+}
+
+set view_tables {}
+proc view_table {library pin} {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "pin(" $text [expr {$start + 5}]]
+    set pin_text [string range $text $start $end]
+    if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $pin_text -> template values]} {
+        error "$library has no max_clock_tree_path on $pin"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+        error "$library has no template $template"
+    }
+    list [split $index ,] [split $values ,]
+}
+
+# Latest arrival of the clock edge at a sink; a partition's clock pin counts
+# with its view's insertion. The session holds the layout mode alone, so the
+# arrival is that of clk or rr_clk.
+proc sink_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[regexp {^u_stop\d/(clk|rr_clk)$} $pin -> clock_pin]} {
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        set arrival [expr {$arrival + [view_insertion $::env(STOP_LIB) $clock_pin $slew]}]
+    }
+    return $arrival
+}
+
+proc arrival_summary {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [sink_arrival $pin]
+        if {$time ne "" && $time < 1e6} { lappend times $time }
+    }
+    if {![llength $times]} { return {0 0 0 0} }
+    list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc root_arrivals {} {
+    set arrivals {}
+    dict for {mux inst} $::roots {
+        dict set arrivals $mux [arrival_summary [lsearch -all -inline -not -regexp [root_sinks [output_net $inst]] {/rclk$|/wclk$}]]
+    }
+    return $arrivals
+}
+
+# BALANCE
+# Each root is delayed ahead of its mux, on the functional input alone, until
+# the mean arrival at its registers (a partition's with its view's insertion) is
+# within half a delay buffer of the root that was latest. The tree behind each
+# mux stays as short as it was built, and shift gets delays of its own (SHIFT
+# PHASES).
+foreach clock {clk rr_clk} {
+    set members [lsearch -all -inline [expr {$clock eq "clk" ? "-not" : "-glob"}] [dict keys $roots] *rr_clk]
+    set arrivals [root_arrivals]
+    set target 0.0
+    foreach mux $members { set target [expr {max($target, [lindex [dict get $arrivals $mux] 3])}] }
+    for {set round 0} {$round < 40} {incr round} {
+        puts [format "%s balance round %d, target %.0f ps: %s" $clock $round $target \
+            [lmap mux $members { format {%s %.0f} $mux [lindex [dict get $arrivals $mux] 3] }]]
+        set added 0
+        foreach mux $members {
+            if {$target - [lindex [dict get $arrivals $mux] 3] < 13.0} continue
+            dict set trunk_ends $mux [delay_line_end [dict get $trunk_ends $mux] $mux ${mux}_delay_$round]
+            incr added
+        }
+        if {!$added} break
+        detailed_placement
+        estimate_parasitics -placement
+        set arrivals [root_arrivals]
+    }
+}
+puts "clock balance: [llength $delay_buffers] delay buffers ahead of the roots"
+set functional_arrivals [root_arrivals]
+
+# SRAM CLOCK PINS ON THE TREE
+# Each macro gets a buffer of its own for its two clock pins, hung on the
+# nearest ungated net of its group's tree whose timing brings the macro about
+# 30 ps ahead of the group's registers. The early clock gives the macro's 50 ps
+# hold on its inputs a margin and starts its read sooner. No net takes more than
+# one buffer, which would slow the registers under it.
+set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_lead 30.0
+set reach [dbu 250.0]
+set sram_buffers {}
+set index 0
+foreach entry $sram_pins {
+    lassign $entry iterm net
+    if {[$iterm getMTerm] ne [[[$iterm getInst] getMaster] findMTerm rclk]} continue
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+    $sram_net setSigType CLOCK
+    foreach pin {rclk wclk} { [$inst findITerm $pin] connect $sram_net }
+    [$buffer findITerm Y] connect $sram_net
+    lassign [$iterm getAvgXY] ok x y
+    $buffer setLocation [expr {$x - [dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list $buffer $inst $net $x $y]
+    incr index
+}
+
+# Taps: outputs of the tree's buffers behind the macro's own root, not behind a
+# clock gate.
+proc root_taps {net} {
+    set taps {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        lassign [$output getAvgXY] ok x y
+        lappend taps [list [$output getNet] [$inst getName] $x $y]
+        lappend taps {*}[root_taps [$output getNet]]
+    }
+    return $taps
+}
+
+proc hook_sram_buffers {} {
+    set used {}
+    foreach entry $::sram_buffers {
+        lassign $entry buffer inst root_net pin_x pin_y
+        set registers [lsearch -all -inline -not -regexp [root_sinks $root_net] {/rclk$|/wclk$}]
+        lassign [arrival_summary $registers] count low high mean
+        set target [expr {$mean - $::macro_lead}]
+        set input [$buffer findITerm A]
+        set delay 30.0
+        if {[$input getNet] ne "NULL"} {
+            set delay [expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] \
+                - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+            $input disconnect
+        }
+        set best ""
+        set best_cost 1e9
+        foreach tap [root_taps $root_net] {
+            lassign $tap net driver x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance > $::reach || [dict exists $used [$net getName]]} continue
+            set time [get_property [get_pins $driver/Y] arrival_max_rise]
+            set cost [expr {abs($time + $delay - $target) + 0.05 * $distance / $::dbu}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if {$best eq ""} { error "no free tree net of its group within reach of [$inst getName]" }
+        $input connect $best
+        dict set used [$best getName] 1
+    }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+hook_sram_buffers
+detailed_placement
+foreach round {2 3} {
+    estimate_parasitics -placement
+    hook_sram_buffers
+}
+set_dont_touch [lmap entry $sram_buffers { [lindex $entry 0] getName }]
+
+# CLOCK REPORT
+set summary [open $report_dir/6_cts_summary.txt w]
+puts $summary "clock root, registers, arrival at the slow corner (ps): least, most, mean; partitions by pin arrival and view insertion"
+set arrivals [root_arrivals]
+set clk_times {}
+dict for {mux figures} $arrivals {
+    lassign $figures count low high mean
+    puts $summary [format "%-28s %5d  %6.1f %6.1f %6.1f" $mux $count $low $high $mean]
+    if {![string match *rr_clk $mux]} { lappend clk_times $low $high }
+}
+set sram_times [lmap entry $sram_buffers { get_property [get_pins [[lindex $entry 1] getName]/rclk] arrival_max_rise }]
+puts $summary [format "SRAM clock pins %d: %.1f to %.1f ps" [llength $sram_times] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+puts $summary [format "clk: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$clk_times] [tcl::mathfunc::max {*}$clk_times] \
+    [expr {[tcl::mathfunc::max {*}$clk_times] - [tcl::mathfunc::min {*}$clk_times]}]]
+close $summary
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean register arrival once the tree exists.
+define_scenes
+estimate_parasitics -placement
+
+# SHIFT PHASES
+# test_clk enters at the west edge and reaches the generator over a repeater
+# line. Each phase gate then drives the shift inputs of its partition's two
+# muxes and of its group's, over up to 740 um, each by a repeater line of its
+# own. The earlier lines are delayed until the registers of every root of the
+# phase see the edge together, rr_clk roots included, since in shift both clock
+# pins of a partition carry the same phase.
+proc scene_arrival {pin scene clock} {
+    set_scene $scene
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at $pin in $scene"
+    }
+    return [expr {$late - $rise}]
+}
+
+set test_clk_net [[$block findBTerm test_clk] getNet]
+set test_clk_pins [lmap iterm [$test_clk_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+repeater_line $test_clk_net {*}[port_point test_clk] $test_clk_pins test_clk_trunk
+
+set phase_gates {}
+foreach inst [$block getInsts] {
+    if {[string match u_shift_clock_gen* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        dict set phase_gates [$inst getName] $inst
+    }
+}
+set phase_gates [lmap name [lsort -dictionary [dict keys $phase_gates]] { dict get $phase_gates $name }]
+set shift_ends {}
+foreach gate $phase_gates phase {0 1 2 3} {
+    set net [output_net $gate]
+    set by_root {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend by_root [[$iterm getInst] getName] $iterm
+    }
+    lassign [[$gate findITerm GCLK] getAvgXY] ok gate_x gate_y
+    dict for {root pins} $by_root {
+        regexp {^(u_clock_mux_[^.]+)\.} $root -> mux
+        dict set shift_ends $mux [list $phase [repeater_line $net $gate_x $gate_y $pins ${mux}_shift]]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Arrival at a root's registers in shift: at its shift input, plus the time
+# from its functional input to its registers in the layout mode.
+proc shift_arrival {mux} {
+    set inst [dict get $::roots $mux]
+    set functional [expr {[string match *rr_clk $mux] ? "rr_clk" : "clk"}]
+    lassign [dict get $::shift_ends $mux] phase shift_net
+    set functional_net [dict get $::trunk_ends $mux]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getNet] eq $shift_net} { set shift_pin $name }
+        if {[$iterm getNet] eq $functional_net} { set functional_pin $name }
+    }
+    set behind [expr {[lindex [dict get $::functional_arrivals $mux] 3] - [scene_arrival $functional_pin flow_slow $functional]}]
+    expr {[scene_arrival $shift_pin shift_slow shift_clk$phase] + $behind}
+}
+
+# The partitions' roots are balanced 40 ps ahead of the groups'. Their 2,568
+# slice inputs are timed from the groups' mean arrival in shift, over clock
+# paths that part at the phase gate, about 450 ps before the registers, and
+# the 5% derates on those paths would otherwise cost two hold buffers a bit.
+set stop_lead 40.0
+proc shift_lead {mux} { expr {[string match u_clock_mux_stop* $mux] ? $::stop_lead : 0.0} }
+
+set shift_delays {}
+foreach phase {0 1 2 3} {
+    set members [lmap {mux entry} $shift_ends { expr {[lindex $entry 0] == $phase ? $mux : [continue]} }]
+    set times [lmap mux $members { shift_arrival $mux }]
+    set target [tcl::mathfunc::max {*}[lmap mux $members time $times { expr {$time + [shift_lead $mux]} }]]
+    for {set round 0} {$round < 40} {incr round} {
+        puts [format "shift_clk%d balance round %d, target %.0f ps: %s" $phase $round $target \
+            [lmap mux $members time $times { format {%s %.0f} $mux $time }]]
+        set added 0
+        foreach mux $members time $times {
+            if {$target - [shift_lead $mux] - $time < 13.0} continue
+            lassign [dict get $shift_ends $mux] phase end_net
+            set next [delay_line_end $end_net $mux ${mux}_shift_delay_$round]
+            dict set shift_ends $mux [list $phase $next]
+            lappend shift_delays ${mux}_shift_delay_$round
+            incr added
+        }
+        if {!$added} break
+        detailed_placement
+        estimate_parasitics -placement
+        set times [lmap mux $members { shift_arrival $mux }]
+    }
+}
+set_dont_touch [concat [lmap inst [dict values $roots] { $inst getName }] $trunk_buffers $delay_buffers]
+puts "shift balance: [llength $shift_delays] delay buffers ahead of the roots"
+
+# REPAIR
+# Setup at the slow corner, then hold at both corners of both modes, with a
+# margin for the difference between this estimate and the extracted timing.
+set hold_margin 8
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+stage_report 6_cts
+
+write_stage

@@ -1,0 +1,85 @@
+source flow/rri_top/open.tcl
+
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set ::clock_tree_built 1
+define_scenes
+set report_dir $::env(REPORT_DIR)
+
+# The global router's count of congested edges, from its report.
+proc congested_edges {file} {
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type*" $line]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
+# GLOBAL ROUTE
+# The top is mostly empty. Its one dense spot is over the overflow macros, where
+# the D2D buses cross on M6 alone, so every layer keeps a reserve of 10%.
+set_global_routing_layer_adjustment M2-M7 0.1
+set congestion $report_dir/7_route_congestion.rpt
+global_route -congestion_report_file $congestion
+
+# REPAIR ON GLOBAL ROUTES
+# Setup only. Hold was repaired with a margin at the tree stage; repaired again
+# here it took another 290 um2 of buffers (11.4% of cell area) for misses that
+# the global routes' clock estimate shows and extraction may not.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+global_route -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set overflow [congested_edges $congestion]
+stage_report 7_global_route "overflow $overflow"
+if {$overflow > 0} {
+    puts "global route leaves $overflow congested edges"
+}
+
+# DETAILED ROUTE
+# Where faults are left, the nets named in them lose their wires and are routed
+# again, a few rounds at most.
+proc router_faults {file} {
+    set count 0
+    set nets {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type*" $line]} { incr count }
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.*)} $source -> name] && $name ni {VDD VSS}} { lappend nets $name }
+            }
+        }
+    }
+    close $channel
+    return [list $count [lsort -unique $nets]]
+}
+set drc_report $report_dir/7_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+lassign [router_faults $drc_report] faults nets
+set rerouted {}
+for {set round 1} {$round <= 4 && $faults > 0} {incr round} {
+    set rerouted [lsort -unique [concat $rerouted $nets]]
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -or_seed $round -verbose 1
+    lassign [router_faults $drc_report] faults nets
+    puts "reroute round $round: [llength $rerouted] nets, $faults faults left"
+}
+set summary [open $report_dir/7_route_summary.txt w]
+puts $summary "global route overflow $overflow, router violations $faults"
+close $summary
+
+# ANTENNAS
+check_antennas -report_file $report_dir/7_route_antennas.txt
+
+write_stage
