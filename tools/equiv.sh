@@ -23,7 +23,15 @@ for module in ${BLACKBOXES:-}; do box_args+=(--blackbox "$module"); done
 gatesyn ref --top "$DESIGN" "${lib_args[@]}" "${box_args[@]}" --threads "${EQUIV_THREADS:-4}" \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES
 cp "$NETLIST" "$work/in/net.v"
-if [[ -n ${HINTS_DIR:-} && -d $HINTS_DIR ]]; then cp -r "$HINTS_DIR" "$work/in/stages"; fi
+if [[ -n ${HINTS_DIR:-} && -d $HINTS_DIR ]]; then
+    cp -r "$HINTS_DIR" "$work/in/stages"
+    # The stages instantiate the black boxes without defining them.
+    if [[ -n ${BLACKBOXES:-} ]]; then
+        for stage in "$work"/in/stages/*.v; do
+            if grep -qE "^ *($(echo $BLACKBOXES | tr ' ' '|')) " "$stage"; then cat "$work/in/ref.v.boxes" >> "$stage"; fi
+        done
+    fi
+fi
 
 # JOB
 quoted_list() {
