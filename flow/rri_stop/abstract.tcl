@@ -21,9 +21,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC_FILE)
+# The routed stage's own SPEF is read back: an extraction in this session
+# left the timing on estimated wires, which gave the views about 235 ps of clk
+# insertion against the 294 to 334 ps of the extracted layout.
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+    set spef [file rootname $::env(STAGE_IN)].spef
+    if {![file readable $spef]} { error "no parasitics $spef for the routed stage" }
+    read_spef $spef
 } elseif {$placed} {
     estimate_parasitics -placement
 }
