@@ -7,4 +7,6 @@ set options {}
 foreach control {Layers/M5 Layers/M6 Layers/V4 Layers/V5 Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options [file normalize $::env(IMAGE)]
+# Microns a pixel, chosen per level so that the picture stays small.
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options [file normalize $::env(IMAGE)]

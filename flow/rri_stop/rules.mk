@@ -121,7 +121,7 @@ $(STOP_BUILD)/final.gds: $(STOP_BUILD)/final.odb $(STOP_FLOW)/stream.py
 # PICTURE AND FLOORPLAN CHECK
 STOP_PICTURE_STAGE ?= final
 $(STOP_BUILD)/rri_stop.png: $(STOP_BUILD)/$(STOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
-	DEF_FILE=$(STOP_BUILD)/$(STOP_PICTURE_STAGE).def IMAGE=$@ \
+	DEF_FILE=$(STOP_BUILD)/$(STOP_PICTURE_STAGE).def IMAGE=$@ RESOLUTION=0.6 \
 	$(OPENROAD_PICTURE_CMD) scripts/layout_picture.tcl > $(STOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(STOP_BUILD)/logs/picture.log; exit 1; }
 	@test -s $@

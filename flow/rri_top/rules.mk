@@ -136,6 +136,6 @@ signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BU
 TOP_PICTURE_STAGE ?= final
 $(TOP_BUILD)/rri_top.png: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb scripts/layout_picture.tcl
 	@mkdir -p $(TOP_BUILD)/logs
-	DEF_FILE=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS) $(TOP_STOP_LEF)" \
+	DEF_FILE=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def IMAGE=$@ RESOLUTION=1.0 MACRO_LEFS="$(MACRO_LEFS) $(TOP_STOP_LEF)" \
 	$(OPENROAD_PICTURE_CMD) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
