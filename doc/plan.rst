@@ -426,17 +426,31 @@ They go on M5 at two-track spacing. Over 147 um of usable edge that gives
 2.16 um, 19%) taken off, so the north edge is 57% full. The south edge has no
 pins. Partition signals and power stay on M1 to M6, with power pins on M6.
 
-The 40 macros take a third of the core, and the trial placement settles their
-arrangement within these rules:
+The 40 macros take a third of the core. The first placement (run stop-01)
+stacked them in columns of two, one and two tiers and overflowed the global
+route by 69,425 edges, because each column left only M6 and two bands of M4
+for about 3,300 west-east nets. The arrangement that routes (runs stop-03 to
+stop-07) follows the data:
 
-- macros stay off the west and east edges over the ring-pin span,
-- the lane band keeps unblocked M4 across the full width, and each bank's pins
-  face the logic that holds its pointers, prefetch and BIST mux, next to its
-  lane's arbiter,
-- every macro channel gets soft blockages at its mouths, and macros sit flush
-  with the core edge or leave rows of at least 14 um, since narrower rows get
-  no taps,
-- M5 straps reach the macros' M4 power pins in the chosen orientation.
+- each bank is one column of its five macros, bit slice k of every lane in
+  macro ``g_macro[k]``, so the five tiers stand one above the other with a
+  12 um lane band between every two, and every tier has M2 and M4 beside it,
+- the columns stand back to back in pairs, the west one in R0 and the east one
+  mirrored (MY), so each bank's pins face a channel that holds its pointers,
+  prefetch and BIST mux, and slice 0 writes the west banks, slice 1 the east,
+- ring pins are sorted by bit slice, so the bits of slice k of all eight lanes
+  face tier k, and spread by crossing capacity,
+- macros stay 14 um clear of the west and east edges over the ring-pin span,
+  and each pair is shifted so that no M5 track runs over a macro pin edge,
+- while the router works, M5 is blocked along every macro pin edge, so no via
+  lands on a pin from above and pushes M4 into the macro's supply bars,
+- the buses to all banks (BIST and the like) get one buffer in each macro
+  channel, kept from repair, so each crosses the columns once.
+
+The grid has M6 pairs (0.16 um) every 5.4 um and M5 straps of 0.216 um, sized
+from the drop measured in sign-off. The layout grows from the synthesized
+cells by the tree, repair and hold buffers, so the finished partition stands
+at 69.2% utilization against the 62% it was sized for (run stop-11).
 
 Top
 ~~~
@@ -784,7 +798,7 @@ Known risks
 Status of the figures
 ---------------------
 
-No synthesis, placement or power run has been made on the design yet. Every
-cell, flop, area, delay and power figure above is an estimate from the unit
-structure and the platform's cell and macro views. The read-path, SRAM
-insertion and macro power figures also rest on the macro's typical-only view.
+The figures in the tables above are the estimates that sized the design.
+Measured figures are in the run records (runs/) and the README's targets
+table, which names the run of each. Paths and power that touch the register
+file macro rest on its typical-only view and remain estimates.

@@ -1,0 +1,34 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record,note
+stop-01,rri_stop,before 800fd99,"placement, trial global and detailed route",39.2,0,30.2,69425,10985,8813,66.1,stop-01-trial-placement,"ideal clocks; columns of two, one and two macro tiers; M6 at 89%"
+top-01,rri_top,5f87174,placement,-125.3,-1892.9,23.8,,,5458,,top-01-trial-placement,ideal clocks; shift misses on the rr_out ports only; RTL changed to register the ring ports in the west strip
+top-02,rri_top,2010a02,placement,60.1,0,19.8,,,5438,,top-01-trial-placement,ideal clocks; +252.5 ps in shift
+stop-02,rri_stop,417e36d,pin access trial,,,,,293,,,,one macro in R90 with pins on M5 tracks; R90 off the tracks left 52 pins without access and R270 158; rotation dropped
+stop-03,rri_stop,417e36d,global route,66.9,0,27.1,32816,,8806,65.1,,one tier a stack with four 12 um bands; ring pins sorted by bit slice
+stop-03,rri_stop,417e36d,global route,56.3,0,28.8,6024,,8840,65.2,,one buffer a channel on the BIST buses and other nets to all banks (kept from repair)
+stop-03,rri_stop,417e36d,global route,66.3,0,26.2,3914,,8825,65.1,,M6 straps 0.16 um
+stop-03,rri_stop,417e36d,global route,60.9,0,27.4,3443,,8857,65.3,,placement density 0.50; 145 at an adjustment of 0.2 and none with 0.35/0.2/0.1 on M2/M3-M5/M6
+stop-03,rri_stop,417e36d,global route,-19.3,-19.3,28.7,6959,,8879,65.3,,bank logic held in 5.4 um strips by regions; dropped
+stop-04,rri_stop,417e36d,detailed route trial,60.9,0,27.4,145,1058,8857,65.3,,twins abutted; faults along the mirrored pin edges of the middle pairs
+stop-04,rri_stop,417e36d,detailed route trial,55.9,0,32.9,,82,8887,65.4,,mirrored twin 8 nm off; 60 faults between the twins' obstructions; gap made 56 nm
+stop-05,rri_stop,417e36d,clock tree,8.9,0,9.8,,,9600,67.7,,insertion 305 to 341 ps and skew 35 ps at SS; chains ordered by arrival; hold buffers 6.3% of cell area
+stop-06,rri_stop,417e36d,detailed route,43.3,0,4.9,0,69,9763,69.2,,full flow to GDS and views; hold 4.9 ps at FF from the final SPEF; hold buffers 7.54% of cell area
+stop-07,rri_stop,before 800fd99,detailed route,34.5,0,7.0,0,0,9883,,,M5 blocked along the macro pin edges during routing; hold margin 6 ps with BUFx2 hold buffers took them to 7.78% of cell area
+stop-08,rri_stop,before 800fd99,detailed route,39.5,0,6.0,0,0,9405,,,early trees for port registers and macros; delay cells for hold; scan runs of 64; hold buffers 3.55%
+stop-08,rri_stop,before 800fd99,sign-off (full),62.2,0,3.9,0,0,,,,sign-off of the stop-08 layout: ir 1.41% VDD; shift hold -40.0 ps at scan_in[7]; 48 scan enable pins 6 ps over slew; 3 ports without buffer; gatesim fails in the top RTL
+stop-09,rri_stop,before 800fd99,detailed route,17.4,0,11.1,0,0,9574,68.6,,grid with M6 pairs every 5.4 um and 0.216 um M5; port and scan buffers kept; rr_clk flops last in chains; route hold margin 14 ps; new RTL (macros idle in shift); 30 output buffers over slew and scan_in[7] -24 ps in shift at sign-off
+stop-09,rri_stop,800fd99,detailed route,22.0,0,7.7,0,0,9623,68.8,,BUFx4 output buffers; scan inputs released during repair; chain runs falling and rising by turns; hold buffers 4.76%; register tree to 334 ps extracted
+stop-10,rri_stop,800fd99,sign-off (lock-free groups),40.7,0,7.9,0,0,9735,68.8,,sign-off of the stop-09 layout: slack 72/72 and electrical 25/25 pass; design fails on an ifndef SYNTHESIS in the RTL; power ir drc lvs and the shift variant not yet run
+top-03a,rri_top,before 360e34f,clock tree trial,,,,,,,,top-03-clock-tree,tree builder alone with both modes loaded; clk 197-802 ps and test_clk 569-1189 ps in its own report; dropped
+top-03b,rri_top,before 360e34f,clock tree trial,,,,,,,,top-03-clock-tree,tree builder alone in the layout mode with clock wires on M5-M7; roots 495-657 ps with the views; trunk replaced
+top-03c,rri_top,before 360e34f,clock tree,4.1,0,10.6,,,6273.1,,top-03-clock-tree,own trunks and delays ahead of the roots; hold buffers 12.67% of cell area from slice inputs in shift
+top-03,rri_top,before 360e34f,clock tree,5.2,0,9.2,,,5890.1,,top-03-clock-tree,partition roots 40 ps ahead in shift; clk 512-568 ps by the views; hold buffers 6.50%
+top-04a,rri_top,before 360e34f,global route,22.3,0,-16.4,102,,6265.2,,top-04-route,stock reserves; repair_design on global routes added 9158 buffers against coupling; dropped
+top-04b,rri_top,before 360e34f,global route,-231.5,-6837.2,-14.5,94,,6408.3,,top-04-route,macro channels 21.6 um; reset path to the closing registers 321 ps short after placement moved; reverted
+top-04c,rri_top,before 360e34f,global route,-16.1,-16.1,-28.4,122,,6215.1,,top-04-route,no reserve on the last global route; congestion is real: M5-M8 via stacks close M6 over the overflow macros
+top-04d,rri_top,before 360e34f,global route,-14.3,-14.3,7.2,21,,6565.5,,top-04-route,M5-M8 stacks kept to three rows of cuts; 21 edges left at the macro sides; hold repair there raised hold buffers to 11.44%
+top-04e,rri_top,before 360e34f,detailed route,,,,4,2641,,,top-04-route,faults along the overflow macros' pin edges; M5 vias onto the pins reached the supply bars
+top-04,rri_top,360e34f,detailed route,46.8,0,-2.4,4,0,6234.3,62.9,top-04-route,macros moved off the M5 tracks; clean after three reroute rounds; hold buffers 7.43% of cell area
+top-05,rri_top,360e34f,sign-off,47.3,0,3.9,4,3,6234.3,62.9,top-05-signoff,first whole sign-off of top-04: fails design (RTL switch) equiv rtl crossings (mended after) ir (VDD 2.23% VSS 2.42%) and drc (3 markers inside the partitions); partitions counted at 0 mW
+chip-01,both,da9dbf9,netlist simulation,,,,,,,,chip-01-netlist-simulation,"gate-level runs from random starts and the scan capture; RTL checks armed after reset, macros idle in shift, power-up reset order specified"
+stop-11,rri_stop,f962b72,sign-off,23.5,0,8.1,0,0,9764,69.2,stop-11-final,frozen RTL; 9_eco stage repairs hold on the extracted routed database; every reported sign-off check passes
+top-06,rri_top,f962b72,detailed route,45.3,0,9.3,10,70,6306.5,,top-06-final,"on the partition's extracted views; hold buffers 5.27%; flat insertion 646 ps, skew 132 ps, shift hold -19.1 ps"
