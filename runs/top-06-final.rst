@@ -33,9 +33,14 @@ outputs meet the egress (x 780 to 800 um, y 120 to 140 um)::
     reroute round 2: 44 nets, 39 faults left
     reroute round 4: 73 nets, 70 faults left
 
-The rerouting rounds did not converge. The cause was not worked out; the
-placement there changed with the new views, and the global route left 10
-edges over at the same place.
+The rerouting rounds did not converge. Sign-off's routing check places the
+markers at the pin edge of ``u_overflow0.g_macro[2]`` (x = 799 um), the
+westmost overflow macro beside ``u_stop3``: M4 end-of-line and keep-out
+faults against the macro's supply bars, and cut spacing on V4 to V6 above
+them. That is the fault that the partition cured by closing M5 along its macro
+pin edges while routing; the top's route stage moves its macros off the M5
+tracks but does not block M5 there. The global route also left 10 edges over
+at the same place.
 
 Own checks
 ----------
@@ -63,7 +68,29 @@ The worst flat shift hold path runs from ``scan_in[16]`` to a closing
 register whose clock arrives 73 ps after the mean over the whole chip, which
 the flat run takes for the port's reference.
 
-Not run: a whole sign-off of this layout (the last one is top-05, on an older
-partition), its IR drop, and the shift power variant.
+Sign-off, in part
+-----------------
+
+``signoff run signoff/rri_top.toml --only structure,crossings,placement,macros,
+grid,routing,power,ir,parasitics,corners,slack,electrical``::
+
+    PASS  structure    6 of 6       PASS  crossings    10 of 10
+    PASS  placement    4 of 4       PASS  grid         7 of 7
+    PASS  macros       11 of 11     PASS  parasitics   3 of 3
+    PASS  electrical   25 of 25     PASS  slack        72 of 72
+    PASS  corners      17 of 17     PASS  power        4 of 4
+    FAIL  routing      4 of 17 items passed
+        fail rules/Lef58EolKeepOut/M4: 11 ... VDD and u_overflow0._0494_ at 799.050 129.504 um
+        fail rules/Lef58SpacingEndOfLine/M4: 5 ... inst:u_overflow0.g_macro[2].u_sram.u_macro and u_overflow0._0500_
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 4.8451 % (at most 1.8), 33.9 mV at u_stop3 (553.824, 118.856)
+        fail drop/VSS: 4.8586 % (at most 1.8), 34 mV at u_stop1 (249.696, 118.6)
+
+The drop now counts each partition at 68.6 mW (top-05 counted them at 0 mW
+and read 2.2% and 2.4%). The worst points are the partitions' M6 pins, so
+the mesh from the bumps down to M7 carries too little for four partitions.
+
+Not run: the rest of a whole sign-off of this layout (bench, gatesim, drc,
+lvs, the constraint audits, levels), and the shift power variant.
 
 Picture: runs/pictures/top-06-final.png.

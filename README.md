@@ -13,8 +13,8 @@ full scan on four staggered 200 MHz shift phases and memory BIST.
 ![rri_top routed, run top-06](runs/pictures/top-06-final.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-(`LANES` = 4). The partition passes every sign-off check that has reported
-(run stop-11); the top still has 70 router faults and misses flat skew,
+(`LANES` = 4). The partition `rri_stop` is signed off in its functional variant (SIGNOFF
+PASS, run stop-11); the top still has 70 router faults and misses flat skew,
 shift insertion and flat shift hold (Open items).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
@@ -40,8 +40,8 @@ partition's Liberty view.
 | scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-06 (`make check-scan`) |
 | scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, phases low at all 6 mode changes; 2,600 captured bits from macro read data masked | top-06 (`make gatesim-scan`) |
 | memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-06 (`make gatesim-mbist`) |
-| static IR drop, partition share | 0.6% | passes (sign-off ir 2 of 2) | stop-11 |
-| static IR drop, top share | 1.8% | VDD 2.23%, VSS 2.42% (miss), partitions counted at 0 mW | top-05 (worktree build, older partition) |
+| static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional variant) | stop-11 |
+| static IR drop, top share | 1.8% | VDD 4.85%, VSS 4.86% (miss), each partition counted at 68.6 mW | top-06 |
 | routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 10 overflow edges, 70 faults (miss) | stop-11, top-06 |
 | equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-06 |
 | throughput | 7,600 replies per kcycle | 7,935 | bench run test=workload |
@@ -60,15 +60,18 @@ Listed with their figures in `signoff/pending`, except where noted.
 - rri_top routing: 70 router faults at the east end of `u_stop3`, where its
   ring outputs meet the egress, and 10 global-route edges over. The earlier
   top run (top-04), on the partition's older views, routed clean.
-- rri_top static drop (VDD 2.23%, VSS 2.42% against 1.8%) was measured only
-  in run top-05, in the top's own build with an older partition, and with the
-  partitions at 0 mW. It has not been measured on this commit's top.
+- rri_top static drop: VDD 4.85% and VSS 4.86% against 1.8%, worst at the
+  partitions, with each counted at 68.6 mW. The top's M8/M9 mesh and its one
+  row of cuts down to M7 over the overflow macros were sized before the
+  partitions' power was known.
 - Flat shift hold (-19.1 ps at SS, -17.4 ps at FF), flat skew (132.4 ps) and
   the `test_clk` insertion (875.7 ps) miss their targets.
 - The top's 32 `scan_out` ports are unconstrained, because the partition's
   timing views come from its functional constraints.
-- No whole sign-off run of the top has been made on this commit. Its latest
-  whole run is top-05, on an older partition layout and RTL.
+- No whole sign-off run of the top has been made on this commit: run top-06
+  covered structure, crossings, placement, macros, grid, power, IR drop,
+  parasitics, corners, slack and electrical. Its latest whole run is top-05,
+  on an older partition layout and RTL.
 - The partition's utilization is 69.2% against the 62% it was sized for.
 - Bench weaknesses: the `reservation` run fails at `LANES` = 3 (only `smoke`
   is required there, and the cause was not found); survivors that no test at
