@@ -87,4 +87,13 @@ It took 96 minutes on six jobs, most of it in the constraint audits. Power
 was 69.4 mW (40.2 mW in the 40 macros at 1.0 mW each) and the static drop
 0.41% against 0.6%. Its main figures are in runs/signoff.csv.
 
+The shift variant (``-D power=shift --only power,ir --record``) first failed
+its power check, because the bench ran the partition's clock at the
+functional period while the shift mode signs it off at 5 ns. With the
+workload at ``+period_ns=5.0`` it passed: 8.56 mW, of which 2.01 mW in the 40
+macros at 0.05 mW each, and a drop of 0.07%::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+
 Picture: runs/pictures/stop-11-final.png.

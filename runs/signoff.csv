@@ -1,0 +1,17 @@
+name,figure,value
+rri_stop-func,bench_egress_replies_per_kcycle,7935
+rri_stop-func,bench_overflow_drain_cycles,111
+rri_stop-func,cell_area_um2,9875.65
+rri_stop-func,core_area_um2,30793
+rri_stop-func,die_area_um2,32360.6
+rri_stop-func,excepted_endpoints,172
+rri_stop-func,exceptions,10
+rri_stop-func,hold_slack_ns,0.008114
+rri_stop-func,max_delays_ns,5.909
+rri_stop-func,period_ns,0.909
+rri_stop-func,power_mw,69.3853
+rri_stop-func,setup_slack_ns,0.023462
+rri_stop-func,synth_cells,43996
+rri_stop-func,timed_endpoints,139853
+rri_stop-func,wire_length_um,1.05518e+06
+rri_stop-shift,power_mw,8.55586

@@ -14,7 +14,7 @@ full scan on four staggered 200 MHz shift phases and memory BIST.
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 (`LANES` = 4). The partition `rri_stop` is signed off in its functional variant (SIGNOFF
-PASS, run stop-11); the top still has 70 router faults and misses flat skew,
+PASS, run stop-11), and its shift variant passes power and IR drop; the top still has 70 router faults and misses flat skew,
 shift insertion and flat shift hold (Open items).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
@@ -40,7 +40,7 @@ partition's Liberty view.
 | scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-06 (`make check-scan`) |
 | scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, phases low at all 6 mode changes; 2,600 captured bits from macro read data masked | top-06 (`make gatesim-scan`) |
 | memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-06 (`make gatesim-mbist`) |
-| static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional variant) | stop-11 |
+| static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional), 0.07% at 8.56 mW (shift) | stop-11 |
 | static IR drop, top share | 1.8% | VDD 4.85%, VSS 4.86% (miss), each partition counted at 68.6 mW | top-06 |
 | routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 10 overflow edges, 70 faults (miss) | stop-11, top-06 |
 | equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-06 |
