@@ -38,13 +38,18 @@ close $bumps
 puts [format "bumps: %d x %d at %.0f um, first at (%.2f, %.2f)" $columns $rows $bump_pitch $bump_x0 $bump_y0]
 
 # CORE GRID
-# M8 and M9 carry only supply. Their straps come in VDD and VSS pairs 4 um apart
-# at a pitch of 10 um, so every bump sits over one pair of each layer and the
-# north strip has a pair of its own. M5 straps join the cell rails to M8; over
-# the partitions their blockages leave M5 to the partitions.
-set pair_pitch 10.0
-set strap_width 1.2
-set pair_spacing 2.8
+# M8 and M9 carry only supply. Their straps are 1.6 um wide, in VDD and VSS
+# pairs at a pitch of 5.2 um (1.0 um apart, the deck's spacing for wide metal),
+# centred 1.3 um either side of each bump's column and row, so that every 16 um
+# bump pad lies over three straps of its net on each layer. With 1.2 um straps
+# in pairs at 10 um, the drop read 2.5% (run top-06); the mesh's resistance per
+# square is then a third of that. M8 stays under the 1.805 um width at which
+# the deck wants two cuts in every via to it, since the stacks from M5 keep to
+# one row. M5 straps join the cell rails to M8; over the partitions their
+# blockages leave M5 to the partitions.
+set pair_pitch 5.2
+set strap_width 1.6
+set pair_spacing 1.0
 set pair_offset [expr {($strap_width + $pair_spacing) / 2 + $strap_width / 2}]
 set m9_offset [expr {fmod($bump_x0 - $core_x - $pair_offset, $pair_pitch) + $pair_pitch}]
 set m8_offset [expr {fmod($bump_y0 - $core_y - $pair_offset, $pair_pitch) + $pair_pitch}]
@@ -70,16 +75,21 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # PARTITIONS
 # M7 straps cross the partitions' M6 supply pins and the M8 straps above, so
 # every partition pin has vias up to the mesh. M7 carries no top signal over a
-# partition, since nothing of the top crosses one. Halos keep the core's M5
-# straps, and the M6 landings of their vias, off the partitions' pin edges: over
-# each channel, where the ring wires cross on M4 and M6, and a row halo along
-# the west and north edges. P3 faces the egress rows.
+# partition, since nothing of the top crosses one, so its straps cover it at the
+# widest width that the deck allows on M7 (0.544 um) in pairs at 1.536 um, on
+# the M7 tracks. The drop analysis of sign-off feeds a partition's whole current
+# into the midpoint of each of its supply pins; with a strap of each net within
+# 0.8 um of any point, the 0.16 um pins carry that current at most that far.
+# With pairs at 10 um, the drop at the partitions read 4.85% (run top-06).
+# Halos keep the core's M5 straps, and the M6 landings of their vias, off the
+# partitions' pin edges: over each channel, where the ring wires cross on M4 and
+# M6, and a row halo along the west and north edges. P3 faces the egress rows.
 set channel [um [expr {[[[lindex $stops 1] getBBox] xMin] - [[[lindex $stops 0] getBBox] xMax]}]]
 foreach stop $stops {
     set east [expr {$stop eq [lindex $stops end] ? 0.54 : $channel}]
     define_pdn_grid -name [$stop getName] -macro -instances [$stop getName] -voltage_domains CORE \
         -halo [list 0.54 0 $east 1.08]
-    add_pdn_stripe -grid [$stop getName] -layer M7 -width 0.544 -spacing 2.0 -pitch $pair_pitch -offset 1.0 \
+    add_pdn_stripe -grid [$stop getName] -layer M7 -width 0.544 -spacing 0.224 -pitch 1.536 -offset 0.3 \
         -starts_with POWER
     # The default M6 to M7 cuts stand 34 nm apart, under the deck's 45 nm.
     add_pdn_connect -grid [$stop getName] -layers {M6 M7} -cut_pitch {0.34 0.08}

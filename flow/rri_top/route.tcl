@@ -17,6 +17,28 @@ proc congested_edges {file} {
     return $count
 }
 
+# MACRO PIN EDGES
+# The overflow macros' pins are 24 nm squares on M4 at their west edge, and the
+# first M5 tracks inside that edge lie over the macro. A via dropped there onto
+# a pin pushes its M4 enclosure, or the router's patch for M4 area, into the
+# macro's M4 supply bars and obstruction: the 70 faults of run top-06 stood at
+# one such edge. As in the partition, M5 is blocked along each pin edge while
+# the nets are routed, so every pin is reached on M4 from its channel, and the
+# blockages are taken out before the layout is written.
+set pin_edge_blockages {}
+set edge_depth [expr {round(0.110 * $dbu)}]
+set edge_clearance [expr {round(0.026 * $dbu)}]
+set m5 [$tech findLayer M5]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "rri_stop"} continue
+    if {[$inst getOrient] ne "R0"} { error "[$inst getName] is not in R0; its pin edge is not the west one" }
+    set box [$inst getBBox]
+    lappend pin_edge_blockages [odb::dbObstruction_create $block $m5 \
+        [expr {[$box xMin] + $edge_clearance}] [$box yMin] [expr {[$box xMin] + $edge_depth}] [$box yMax]]
+}
+puts "pin edge blockages: [llength $pin_edge_blockages] on M5"
+
 # GLOBAL ROUTE
 # The top is mostly empty. Its one dense spot is over the overflow macros, where
 # the D2D buses cross on M6 alone, so every layer keeps a reserve of 10%.
@@ -75,6 +97,8 @@ for {set round 1} {$round <= 4 && $faults > 0} {incr round} {
     lassign [router_faults $drc_report] faults nets
     puts "reroute round $round: [llength $rerouted] nets, $faults faults left"
 }
+foreach obstruction $pin_edge_blockages { odb::dbObstruction_destroy $obstruction }
+
 set summary [open $report_dir/7_route_summary.txt w]
 puts $summary "global route overflow $overflow, router violations $faults"
 close $summary

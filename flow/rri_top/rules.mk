@@ -15,11 +15,13 @@ TOP_SCRIPT_5_place := place.tcl
 TOP_SOURCED_5_place := $(TOP_FLOW)/stitch.tcl
 TOP_SCRIPT_6_cts := cts.tcl
 TOP_SCRIPT_7_route := route.tcl
+TOP_SCRIPT_7_eco := eco.tcl
 TOP_SCRIPT_final := final.tcl
 
 # Stages from the clock tree on time hold at the fast corner as well.
 TOP_FAST_6_cts := $(FF_LIB_FILES)
 TOP_FAST_7_route := $(FF_LIB_FILES)
+TOP_FAST_7_eco := $(FF_LIB_FILES)
 TOP_FAST_final := $(FF_LIB_FILES)
 
 # The partitions enter by their abstract and their timing views.
@@ -87,7 +89,8 @@ $(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_grid.odb))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan.odb))
 $(eval $(call top_stage,6_cts,$(TOP_BUILD)/5_place.odb))
 $(eval $(call top_stage,7_route,$(TOP_BUILD)/6_cts.odb))
-$(eval $(call top_stage,final,$(TOP_BUILD)/7_route.odb))
+$(eval $(call top_stage,7_eco,$(TOP_BUILD)/7_route.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/7_eco.odb))
 
 # GDS
 # The partitions' own streams fill their cells, and the register-file macros,
