@@ -41,6 +41,7 @@ name = "rri_stop"
 lef = "build/rri_stop/rri_stop.lef"
 gds = "build/rri_stop/final.gds"
 lib = { slow = "build/rri_stop/rri_stop_SS.lib", typical = "build/rri_stop/rri_stop_TT.lib", fast = "build/rri_stop/rri_stop_FF.lib" }
+report = "build/signoff/rri_stop/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, "rri_stop/scan_in*" = 0 }
