@@ -26,14 +26,18 @@ for lanes in 2 3; do
     continue
   fi
 
-  "$dir/obj/sim" +test=smoke > "$dir/run.log" 2>&1
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$dir/run.log" | tail -n 1)
-  if [ "$verdict" = "BENCH PASS" ]; then
-    echo "check-lanes: LANES=$lanes passed"
-  else
-    echo "check-lanes: LANES=$lanes failed: ${verdict:-no verdict, see $dir/run.log}"
-    status=1
-  fi
+  # The reservation run starves all lanes but one, which only a lane map and
+  # credit return that work at this count get through.
+  for test in smoke reservation; do
+    "$dir/obj/sim" +test=$test > "$dir/$test.log" 2>&1
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$dir/$test.log" | tail -n 1)
+    if [ "$verdict" = "BENCH PASS" ]; then
+      echo "check-lanes: LANES=$lanes $test passed"
+    else
+      echo "check-lanes: LANES=$lanes $test failed: ${verdict:-no verdict, see $dir/$test.log}"
+      status=1
+    fi
+  done
 done
 
 exit $status

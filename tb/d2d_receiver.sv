@@ -19,7 +19,10 @@ module d2d_receiver #(
 
   int cycle;
   int held [LANES];
-  int due [LANES][$];
+
+  // The array is rounded up to a power of two. For any other size Verilator 5.046 pushes and pops through a
+  // shared copy that it never reloads, so at LANES = 3 the lanes' entries mix and credits go missing.
+  int due [1 << $clog2(LANES)][$];
 
   initial begin
     cycle = 0;
