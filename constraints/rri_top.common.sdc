@@ -78,6 +78,14 @@ foreach clock [lsort -unique [concat $stop_clocks $d2d_clocks $ring_in_clock $ri
     set outside($clock) [at_mean_arrival $clock]
 }
 
+# In shift the partitions' roots lead the top's by up to 30 ps and hold 85% of
+# each phase's registers. Where the partitions stand as blocks, the mean arrival
+# counts the top's registers alone, so the D2D credit and scan inputs, which
+# feed the top's own registers, hold from 25 ps earlier. That covers the whole
+# chip's mean that flat timing takes.
+set partitions_as_blocks [expr {![get_property [get_cells u_stop0] is_hierarchical]}]
+set hold_lead [expr {$sdc_mode eq "shift" && $partitions_as_blocks ? 25 : 0}]
+
 # SLICE PORTS
 foreach stop {0 1 2 3} {
     set slices [list slice[expr {2 * $stop}]_* slice[expr {2 * $stop + 1}]_*]
@@ -96,7 +104,7 @@ foreach direction {0 1} {
     set credits [get_ports d2d${direction}_credit[*]]
     set outputs [get_ports [list d2d${direction}_valid[*] d2d${direction}_data[*]]]
     set_input_delay {*}$outside($clock) -max 455 $credits
-    set_input_delay {*}$outside($clock) -min 0 $credits
+    set_input_delay {*}$outside($clock) -min [expr {-$hold_lead}] $credits
     set_output_delay {*}$outside($clock) -max 455 $outputs
     set_output_delay {*}$outside($clock) -min 0 $outputs
 }
@@ -109,6 +117,34 @@ set_input_delay {*}$outside($ring_in_clock) -min 0 $ring_inputs
 set_output_delay {*}$outside($ring_out_clock) -max 4500 $ring_outputs
 set_output_delay {*}$outside($ring_out_clock) -min 0 $ring_outputs
 
+# In shift the ring inputs reach only the D pins of their input registers, scan flops whose SE is
+# held at 1, so nothing they carry is captured. Their setup paths are cut there, since the 4.5 ns
+# outside budget leaves no room for the hold buffers that the phase's skew asks for, and the hold
+# check stays. The constraints stop if any endpoint is not such a pin.
+if {$sdc_mode eq "shift"} {
+    set ring_ends {}
+    set nets [lmap port $ring_inputs { get_nets [get_full_name $port] }]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter {direction == input}] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match SDF* $master]} {
+                set enable [get_pins [get_full_name $cell]/SE]
+                if {[get_property $pin lib_pin_name] ne "D" || [sta::pin_sim_logic_value $enable] ne "1"} {
+                    error "ring input reaches [get_full_name $pin], which is captured in shift"
+                }
+                lappend ring_ends $pin
+            } elseif {[regexp {^(DFF|DHL|DLL|ICG)} $master]} {
+                error "ring input reaches [get_full_name $pin], which is captured in shift"
+            } else {
+                lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
+            }
+        }
+    }
+    set_false_path -setup -from $ring_inputs -to $ring_ends
+}
+
 # SCAN PORTS
 # Chain 8k+j runs through top group k and partition k, all on phase k.
 if {$sdc_mode eq "shift"} {
@@ -118,10 +154,22 @@ if {$sdc_mode eq "shift"} {
         set scan_inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
         set scan_outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
         set_input_delay {*}$outside($clock) -max 2000 $scan_inputs
-        set_input_delay {*}$outside($clock) -min 0 $scan_inputs
+        set_input_delay {*}$outside($clock) -min [expr {-$hold_lead}] $scan_inputs
         set_output_delay {*}$outside($clock) -max 2000 $scan_outputs
         set_output_delay {*}$outside($clock) -min 0 $scan_outputs
     }
+}
+
+# BIST ENABLE
+# The partitions' timing views hold mbist_en constant, so they carry no check on
+# it, and the wire from the top's synchronizer to the partition pins would go
+# unbounded. Each partition samples it in a synchronizer one clk period later,
+# and its own wire and clock take up to 300 ps of that period (flat timing of
+# run top-07), so the layout mode keeps 600 ps. The bound serves the layout's
+# repair alone. Sign-off's timer takes no block input without a check as an
+# endpoint, and flat timing sees the whole path.
+if {$sdc_mode eq "flow"} {
+    set_max_delay -ignore_clock_latency 600 -to [get_pins u_stop*/mbist_en]
 }
 
 # RESETS

@@ -132,18 +132,21 @@ proc polyline_points {corners pitch} {
     return $points
 }
 
-# A repeater line from a net at (x, y) to the given pins of one cell, with the
-# first repeater at the start, so that a weak driver sees a short wire, and the
-# last beside the cell.
+# A repeater line from a net at (x, y) to the given pins, with the first
+# repeater at the start, so that a weak driver sees a short wire, and the last
+# beside the first pin unless a repeater already stands within 25 um of it.
 proc repeater_line {net x y pins name} {
     lassign [[lindex $pins 0] getAvgXY] ok end_x end_y
     set corners [list $x $y $x $::spine_y $end_x $::spine_y $end_x $end_y]
     set index 0
     foreach point [polyline_points $corners $::repeater_pitch] {
         set net [add_buffer $::repeater_master ${name}_$index $net {*}$point]
+        lassign $point last_x last_y
         incr index
     }
-    set net [add_buffer $::repeater_master ${name}_$index $net [expr {$end_x - [dbu 3.0]}] $end_y]
+    if {abs($end_x - $last_x) + abs($end_y - $last_y) > [dbu 25.0]} {
+        set net [add_buffer $::repeater_master ${name}_$index $net [expr {$end_x - [dbu 3.0]}] $end_y]
+    }
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
@@ -252,11 +255,29 @@ proc view_table {library pin} {
     list [split $index ,] [split $values ,]
 }
 
+# Late arrival of a clock's rising edge at a pin, less the edge time. The
+# clock's own arrival is read, because in the layout mode the select of every
+# clock mux also brings a data arrival from the test ports into the trees,
+# which can be the later one.
+proc clock_arrival {pin clock {scene ""}} {
+    set command [list report_arrival -digits 3 [get_pins $pin]]
+    if {$scene ne ""} {
+        set_scene $scene
+        set command [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+    }
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    with_output_to_variable text $command
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at $pin"
+    }
+    return [expr {$late - $rise}]
+}
+
 # Latest arrival of the clock edge at a sink; a partition's clock pin counts
 # with its view's insertion. The session holds the layout mode alone, so the
-# arrival is that of clk or rr_clk.
-proc sink_arrival {pin} {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+# clock is clk or rr_clk.
+proc sink_arrival {pin clock} {
+    set arrival [clock_arrival $pin $clock]
     if {[regexp {^u_stop\d/(clk|rr_clk)$} $pin -> clock_pin]} {
         set slew [get_property [get_pins $pin] slew_max_rise]
         set arrival [expr {$arrival + [view_insertion $::env(STOP_LIB) $clock_pin $slew]}]
@@ -264,10 +285,10 @@ proc sink_arrival {pin} {
     return $arrival
 }
 
-proc arrival_summary {pins} {
+proc arrival_summary {pins clock} {
     set times {}
     foreach pin $pins {
-        set time [sink_arrival $pin]
+        set time [sink_arrival $pin $clock]
         if {$time ne "" && $time < 1e6} { lappend times $time }
     }
     if {![llength $times]} { return {0 0 0 0} }
@@ -278,7 +299,8 @@ proc arrival_summary {pins} {
 proc root_arrivals {} {
     set arrivals {}
     dict for {mux inst} $::roots {
-        dict set arrivals $mux [arrival_summary [lsearch -all -inline -not -regexp [root_sinks [output_net $inst]] {/rclk$|/wclk$}]]
+        set clock [expr {[string match *rr_clk $mux] ? "rr_clk" : "clk"}]
+        dict set arrivals $mux [arrival_summary [lsearch -all -inline -not -regexp [root_sinks [output_net $inst]] {/rclk$|/wclk$}] $clock]
     }
     return $arrivals
 }
@@ -289,17 +311,23 @@ proc root_arrivals {} {
 # within half a delay buffer of the root that was latest. The tree behind each
 # mux stays as short as it was built, and shift gets delays of its own (SHIFT
 # PHASES).
+# The top's clk groups aim 10 ps ahead of the partitions. Flat timing of the
+# routed top read its flops 10 ps later than this estimate did (run top-07),
+# with the latest at 649.7 ps against the 650 ps insertion limit.
+set group_lead 10.0
+proc balance_lead {mux} { expr {[regexp {^u_clock_mux_group\d$} $mux] ? $::group_lead : 0.0} }
+
 foreach clock {clk rr_clk} {
     set members [lsearch -all -inline [expr {$clock eq "clk" ? "-not" : "-glob"}] [dict keys $roots] *rr_clk]
     set arrivals [root_arrivals]
     set target 0.0
-    foreach mux $members { set target [expr {max($target, [lindex [dict get $arrivals $mux] 3])}] }
+    foreach mux $members { set target [expr {max($target, [lindex [dict get $arrivals $mux] 3] + [balance_lead $mux])}] }
     for {set round 0} {$round < 40} {incr round} {
         puts [format "%s balance round %d, target %.0f ps: %s" $clock $round $target \
             [lmap mux $members { format {%s %.0f} $mux [lindex [dict get $arrivals $mux] 3] }]]
         set added 0
         foreach mux $members {
-            if {$target - [lindex [dict get $arrivals $mux] 3] < 13.0} continue
+            if {$target - [balance_lead $mux] - [lindex [dict get $arrivals $mux] 3] < 13.0} continue
             dict set trunk_ends $mux [delay_line_end [dict get $trunk_ends $mux] $mux ${mux}_delay_$round]
             incr added
         }
@@ -313,14 +341,17 @@ puts "clock balance: [llength $delay_buffers] delay buffers ahead of the roots"
 set functional_arrivals [root_arrivals]
 
 # SRAM CLOCK PINS ON THE TREE
-# Each macro gets a buffer of its own for its two clock pins, hung on the
-# nearest ungated net of its group's tree whose timing brings the macro about
-# 30 ps ahead of the group's registers. The early clock gives the macro's 50 ps
-# hold on its inputs a margin and starts its read sooner. No net takes more than
-# one buffer, which would slow the registers under it.
+# Each macro gets a buffer of its own for its two clock pins, 30 ps ahead of
+# the mean of its group's registers. The early clock gives the macro's 50 ps
+# hold on its inputs a margin and starts its read sooner. The buffer is hung on
+# an ungated tree net that is early enough, and delay buffers ahead of it then
+# bring the pins to their target.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
 set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set macro_lead 30.0
-set reach [dbu 250.0]
 set sram_buffers {}
 set index 0
 foreach entry $sram_pins {
@@ -335,6 +366,9 @@ foreach entry $sram_pins {
     lassign [$iterm getAvgXY] ok x y
     $buffer setLocation [expr {$x - [dbu 2.0]}] $y
     $buffer setPlacementStatus PLACED
+    set registers [lsearch -all -inline -not -regexp [root_sinks $net] {/rclk$|/wclk$}]
+    lassign [arrival_summary $registers clk] count low high mean
+    dict set sram_targets [$inst getName] [expr {$mean - $macro_lead}]
     lappend sram_buffers [list $buffer $inst $net $x $y]
     incr index
 }
@@ -346,7 +380,7 @@ proc root_taps {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} continue
+        if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^sram_(clock|delay|tap)_} [$inst getName]]} continue
         set output [$inst findITerm Y]
         lassign [$output getAvgXY] ok x y
         lappend taps [list [$output getNet] [$inst getName] $x $y]
@@ -355,48 +389,124 @@ proc root_taps {net} {
     return $taps
 }
 
-proc hook_sram_buffers {} {
-    set used {}
-    foreach entry $::sram_buffers {
-        lassign $entry buffer inst root_net pin_x pin_y
-        set registers [lsearch -all -inline -not -regexp [root_sinks $root_net] {/rclk$|/wclk$}]
-        lassign [arrival_summary $registers] count low high mean
-        set target [expr {$mean - $::macro_lead}]
-        set input [$buffer findITerm A]
-        set delay 30.0
-        if {[$input getNet] ne "NULL"} {
-            set delay [expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] \
-                - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-            $input disconnect
+# Arrival at a macro's clock pins, at the slow layout mode whichever scenes are
+# loaded.
+proc macro_arrival {inst} {
+    if {"flow_slow" in [scene_names]} { return [clock_arrival [$inst getName]/rclk clk flow_slow] }
+    clock_arrival [$inst getName]/rclk clk
+}
+
+# The tap is the nearest tree net whose edge, with the chain from the tap to
+# the pins, reaches the pins before their target. The chain (tap buffer, wire
+# and the macro's buffer) is first taken as 60 ps, then as measured, for two
+# more rounds. Without such a net, the earliest one serves. The tap buffer
+# stands beside the tap's driver, so that the tree net carries one more input
+# and none of the wire to the macro, which would slow the registers under it.
+proc hang_macro {index chain} {
+    lassign [lindex $::sram_buffers $index] buffer inst root_net pin_x pin_y
+    set target [dict get $::sram_targets [$inst getName]]
+    set best ""
+    set best_distance 1e12
+    set earliest ""
+    set earliest_time 1e9
+    foreach tap [root_taps $root_net] {
+        lassign $tap net driver x y
+        set time [clock_arrival $driver/Y clk]
+        if {$time < $earliest_time} {
+            set earliest_time $time
+            set earliest [concat $tap $time]
         }
-        set best ""
-        set best_cost 1e9
-        foreach tap [root_taps $root_net] {
-            lassign $tap net driver x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance > $::reach || [dict exists $used [$net getName]]} continue
-            set time [get_property [get_pins $driver/Y] arrival_max_rise]
-            set cost [expr {abs($time + $delay - $target) + 0.05 * $distance / $::dbu}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
-            }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$time + $chain <= $target && $distance < $best_distance} {
+            set best_distance $distance
+            set best [concat $tap $time]
         }
-        if {$best eq ""} { error "no free tree net of its group within reach of [$inst getName]" }
-        $input connect $best
-        dict set used [$best getName] 1
+    }
+    if {$best eq ""} { set best $earliest }
+    if {$best eq ""} { error "no tree net in the group of [$inst getName]" }
+    lassign $best net driver x y time
+    set tap_buffer [$::block findInst sram_tap_$index]
+    if {$tap_buffer eq "NULL"} {
+        set tap_buffer [odb::dbInst_create $::block $::sram_master sram_tap_$index]
+        set tap_net [odb::dbNet_create $::block sram_tap_${index}_out]
+        $tap_net setSigType CLOCK
+        [$tap_buffer findITerm Y] connect $tap_net
+        [$buffer findITerm A] connect $tap_net
+        lappend ::sram_taps [$tap_buffer getName]
+    } else {
+        [$tap_buffer findITerm A] disconnect
+    }
+    [$tap_buffer findITerm A] connect $net
+    $tap_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $tap_buffer setPlacementStatus PLACED
+    dict set ::sram_tap_times $index $time
+}
+
+set sram_taps {}
+set sram_tap_times {}
+for {set index 0} {$index < [llength $sram_buffers]} {incr index} { hang_macro $index 60.0 }
+foreach round {1 2} {
+    detailed_placement
+    estimate_parasitics -placement
+    for {set index 0} {$index < [llength $sram_buffers]} {incr index} {
+        set inst [lindex $sram_buffers $index 1]
+        set chain [expr {[macro_arrival $inst] - [dict get $sram_tap_times $index]}]
+        if {[macro_arrival $inst] > [dict get $sram_targets [$inst getName]]} { hang_macro $index [expr {$chain + 5.0}] }
     }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-hook_sram_buffers
-detailed_placement
-foreach round {2 3} {
-    estimate_parasitics -placement
-    hook_sram_buffers
+
+# A BUFx4 more or less ahead of a macro's buffer, placed beside it, until its
+# pins lie within half a delay buffer of their target.
+set sram_delays {}
+set sram_delay_count 0
+
+proc trim_sram_delays {} {
+    set changed 0
+    foreach entry $::sram_buffers {
+        lassign $entry buffer inst root_net pin_x pin_y
+        set target [dict get $::sram_targets [$inst getName]]
+        set gap [expr {$target - [macro_arrival $inst]}]
+        set input [$buffer findITerm A]
+        set driver [lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        if {$gap > 12.0} {
+            set delay [odb::dbInst_create $::block $::delay_master sram_delay_$::sram_delay_count]
+            incr ::sram_delay_count
+            set net [odb::dbNet_create $::block "[$delay getName]_out"]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect [$input getNet]
+            $input disconnect
+            $input connect $net
+            [$delay findITerm Y] connect $net
+            $delay setLocation [expr {round($pin_x - [dbu 4.0])}] [expr {round($pin_y)}]
+            $delay setPlacementStatus PLACED
+            lappend ::sram_delays [$delay getName]
+            incr changed
+        } elseif {$gap < -12.0 && [string match sram_delay_* [$driver getName]]} {
+            set upstream [[$driver findITerm A] getNet]
+            set net [$input getNet]
+            $input disconnect
+            $input connect $upstream
+            set ::sram_delays [lsearch -all -inline -not -exact $::sram_delays [$driver getName]]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr changed
+        }
+    }
+    return $changed
 }
-set_dont_touch [lmap entry $sram_buffers { [lindex $entry 0] getName }]
+
+proc settle_sram_delays {} {
+    for {set round 0} {$round < 20} {incr round} {
+        estimate_parasitics -placement
+        if {![trim_sram_delays]} break
+        detailed_placement
+    }
+    estimate_parasitics -placement
+}
+
+detailed_placement
+settle_sram_delays
+puts "SRAM clock pins: [llength $sram_delays] delay buffers"
 
 # CLOCK REPORT
 set summary [open $report_dir/6_cts_summary.txt w]
@@ -408,8 +518,11 @@ dict for {mux figures} $arrivals {
     puts $summary [format "%-28s %5d  %6.1f %6.1f %6.1f" $mux $count $low $high $mean]
     if {![string match *rr_clk $mux]} { lappend clk_times $low $high }
 }
-set sram_times [lmap entry $sram_buffers { get_property [get_pins [[lindex $entry 1] getName]/rclk] arrival_max_rise }]
-puts $summary [format "SRAM clock pins %d: %.1f to %.1f ps" [llength $sram_times] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+set sram_times [lmap entry $sram_buffers { macro_arrival [lindex $entry 1] }]
+set sram_target_times [dict values $sram_targets]
+puts $summary [format "SRAM clock pins %d: %.1f to %.1f ps, targets %.1f to %.1f ps, %d delay buffers" [llength $sram_times] \
+    [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+    [tcl::mathfunc::min {*}$sram_target_times] [tcl::mathfunc::max {*}$sram_target_times] [llength $sram_delays]]
 puts $summary [format "clk: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$clk_times] [tcl::mathfunc::max {*}$clk_times] \
     [expr {[tcl::mathfunc::max {*}$clk_times] - [tcl::mathfunc::min {*}$clk_times]}]]
 close $summary
@@ -420,22 +533,13 @@ define_scenes
 estimate_parasitics -placement
 
 # SHIFT PHASES
-# test_clk enters at the west edge and reaches the generator over a repeater
-# line. Each phase gate then drives the shift inputs of its partition's two
-# muxes and of its group's, over up to 740 um, each by a repeater line of its
-# own. The earlier lines are delayed until the registers of every root of the
-# phase see the edge together, rr_clk roots included, since in shift both clock
-# pins of a partition carry the same phase.
-proc scene_arrival {pin scene clock} {
-    set_scene $scene
-    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no arrival of $clock at $pin in $scene"
-    }
-    return [expr {$late - $rise}]
-}
-
+# test_clk enters at the west edge beside the generator, which the placement
+# holds in the west strip. Each phase gate then drives its group's mux and its
+# partition's two muxes, each group and each partition by a repeater line of its
+# own, over up to 800 um. A partition's two muxes share their line, so that hold
+# between its clk and rr_clk trees is not charged the derates of two separate
+# lines. The earlier lines are then delayed until the registers of every root
+# of the phase see the edge together.
 set test_clk_net [[$block findBTerm test_clk] getNet]
 set test_clk_pins [lmap iterm [$test_clk_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 repeater_line $test_clk_net {*}[port_point test_clk] $test_clk_pins test_clk_trunk
@@ -448,17 +552,27 @@ foreach inst [$block getInsts] {
 }
 set phase_gates [lmap name [lsort -dictionary [dict keys $phase_gates]] { dict get $phase_gates $name }]
 set shift_ends {}
+set shift_lines {}
 foreach gate $phase_gates phase {0 1 2 3} {
     set net [output_net $gate]
-    set by_root {}
+    set mux_pins {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        dict lappend by_root [[$iterm getInst] getName] $iterm
+        regexp {^(u_clock_mux_[^.]+)\.} [[$iterm getInst] getName] -> mux
+        dict lappend mux_pins $mux $iterm
+    }
+    set by_line {}
+    foreach mux [lsort [dict keys $mux_pins]] {
+        regsub {^(u_clock_mux_stop\d)_(clk|rr_clk)$} $mux {\1} line
+        dict lappend by_line $line $mux
     }
     lassign [[$gate findITerm GCLK] getAvgXY] ok gate_x gate_y
-    dict for {root pins} $by_root {
-        regexp {^(u_clock_mux_[^.]+)\.} $root -> mux
-        dict set shift_ends $mux [list $phase [repeater_line $net $gate_x $gate_y $pins ${mux}_shift]]
+    dict for {line muxes} $by_line {
+        set muxes [concat [lsearch -all -inline -not $muxes *rr_clk] [lsearch -all -inline $muxes *rr_clk]]
+        set pins [concat {*}[lmap mux $muxes { dict get $mux_pins $mux }]]
+        set end [repeater_line $net $gate_x $gate_y $pins ${line}_shift]
+        foreach mux $muxes { dict set shift_ends $mux [list $phase $end] }
+        dict set shift_lines $line [list $phase $muxes]
     }
 }
 detailed_placement
@@ -477,55 +591,81 @@ proc shift_arrival {mux} {
         if {[$iterm getNet] eq $shift_net} { set shift_pin $name }
         if {[$iterm getNet] eq $functional_net} { set functional_pin $name }
     }
-    set behind [expr {[lindex [dict get $::functional_arrivals $mux] 3] - [scene_arrival $functional_pin flow_slow $functional]}]
-    expr {[scene_arrival $shift_pin shift_slow shift_clk$phase] + $behind}
+    set behind [expr {[lindex [dict get $::functional_arrivals $mux] 3] - [clock_arrival $functional_pin $functional flow_slow]}]
+    expr {[clock_arrival $shift_pin shift_clk$phase shift_slow] + $behind}
 }
 
-# The partitions' roots are balanced 40 ps ahead of the groups'. Their 2,568
-# slice inputs are timed from the groups' mean arrival in shift, over clock
-# paths that part at the phase gate, about 450 ps before the registers, and
-# the 5% derates on those paths would otherwise cost two hold buffers a bit.
-set stop_lead 40.0
+# The latest root of a phase sets its target, and a partition's roots stop 30
+# ps short of it. A partition's 640 slice inputs are timed from its group's
+# mean arrival in shift, over clock paths that part at the phase gate, about
+# 450 ps before the registers, and the 5% derates on those paths would
+# otherwise cost two hold buffers a bit. Where the partition is the latest
+# root, as P3 is, its group is not delayed past it, because that would take
+# the group over the 765 ps insertion limit.
+set stop_lead 30.0
 proc shift_lead {mux} { expr {[string match u_clock_mux_stop* $mux] ? $::stop_lead : 0.0} }
 
+# Each line is balanced as a whole, timed at its first mux, so that a
+# partition's clk and rr_clk roots keep the same delay. A group's line is
+# rounded to the nearest delay buffer. A partition's line gets one only while
+# it is 20 ps or more early, because its latest flops stand about 35 ps after
+# its mean and come closest to the 765 ps insertion limit.
 set shift_delays {}
 foreach phase {0 1 2 3} {
-    set members [lmap {mux entry} $shift_ends { expr {[lindex $entry 0] == $phase ? $mux : [continue]} }]
-    set times [lmap mux $members { shift_arrival $mux }]
-    set target [tcl::mathfunc::max {*}[lmap mux $members time $times { expr {$time + [shift_lead $mux]} }]]
+    set lines [lmap {line entry} $shift_lines { expr {[lindex $entry 0] == $phase ? $line : [continue]} }]
+    set times [lmap line $lines { shift_arrival [lindex [dict get $shift_lines $line] 1 0] }]
+    set target [tcl::mathfunc::max {*}$times]
     for {set round 0} {$round < 40} {incr round} {
         puts [format "shift_clk%d balance round %d, target %.0f ps: %s" $phase $round $target \
-            [lmap mux $members time $times { format {%s %.0f} $mux $time }]]
+            [lmap line $lines time $times { format {%s %.0f} $line $time }]]
         set added 0
-        foreach mux $members time $times {
-            if {$target - [shift_lead $mux] - $time < 13.0} continue
-            lassign [dict get $shift_ends $mux] phase end_net
-            set next [delay_line_end $end_net $mux ${mux}_shift_delay_$round]
-            dict set shift_ends $mux [list $phase $next]
-            lappend shift_delays ${mux}_shift_delay_$round
+        foreach line $lines time $times {
+            set muxes [lindex [dict get $shift_lines $line] 1]
+            set step [expr {[string match u_clock_mux_stop* $line] ? 20.0 : 13.0}]
+            if {$target - [shift_lead [lindex $muxes 0]] - $time < $step} continue
+            set end_net [lindex [dict get $shift_ends [lindex $muxes 0]] 1]
+            set next [delay_line_end $end_net [lindex $muxes 0] ${line}_shift_delay_$round]
+            foreach mux $muxes { dict set shift_ends $mux [list $phase $next] }
+            lappend shift_delays ${line}_shift_delay_$round
             incr added
         }
         if {!$added} break
         detailed_placement
         estimate_parasitics -placement
-        set times [lmap mux $members { shift_arrival $mux }]
+        set times [lmap line $lines { shift_arrival [lindex [dict get $shift_lines $line] 1 0] }]
     }
 }
-set_dont_touch [concat [lmap inst [dict values $roots] { $inst getName }] $trunk_buffers $delay_buffers]
+set sram_cells [concat [lmap entry $sram_buffers { [lindex $entry 0] getName }] $sram_taps $sram_delays]
+set_dont_touch [concat [lmap inst [dict values $roots] { $inst getName }] $trunk_buffers $delay_buffers $sram_cells]
 puts "shift balance: [llength $shift_delays] delay buffers ahead of the roots"
 
 # REPAIR
 # Setup at the slow corner, then hold at both corners of both modes, with a
 # margin for the difference between this estimate and the extracted timing.
-set hold_margin 8
+# With 8 ps, the routed top came back with up to 10 ps of hold misses at the
+# D2D credit inputs, and the ECO stage ran into its 2% buffer cap (RSZ-0060).
+set hold_margin 12
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
 estimate_parasitics -placement
 
+# Repair moves and resizes the cells around the macros' buffers, so their
+# delays are trimmed again at the slow layout mode.
+unset_dont_touch $sram_cells
+settle_sram_delays
+set sram_cells [concat [lmap entry $sram_buffers { [lindex $entry 0] getName }] $sram_taps $sram_delays]
+set_dont_touch $sram_cells
+check_placement
+
 # REPORTS
+set summary [open $report_dir/6_cts_summary.txt a]
+foreach entry $sram_buffers {
+    set inst [lindex $entry 1]
+    puts $summary [format "%-40s rclk %6.1f ps, target %6.1f ps" [$inst getName] [macro_arrival $inst] [dict get $sram_targets [$inst getName]]]
+}
+close $summary
 stage_report 6_cts
 
 write_stage

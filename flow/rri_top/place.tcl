@@ -64,6 +64,29 @@ foreach inst [$block getInsts] {
 }
 puts "closing segment: [llength $held] registers held in place"
 
+# SHIFT-CLOCK GENERATOR
+# The generator stands in the west strip beside the test_clk pin, so that
+# test_clk reaches its flops and gates over a few microns and only the four
+# phases cross the outline. Its cells are held in rows of six just inside the
+# core edge, at the height of the pin.
+set test_clk_box [[lindex [[$block findBTerm test_clk] getBPins] 0] getBBox]
+set generator_x [expr {[[$block getCoreArea] xMin] + [dbu 2.0]}]
+set generator_y [expr {min(([$test_clk_box yMin] + [$test_clk_box yMax]) / 2, [[$block getCoreArea] yMax] - 4 * $row_height)}]
+set generator_cells [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match u_shift_clock_gen.* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set index 0
+foreach name $generator_cells {
+    set inst [$block findInst $name]
+    set x [expr {$generator_x + [dbu 1.62] * ($index % 6)}]
+    set y [expr {$generator_y - $row_height * ($index / 6)}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+}
+puts "shift-clock generator: $index cells held at x [format %.2f [um $generator_x]] um, y [format %.2f [um $generator_y]] um"
+
 # GLOBAL PLACEMENT
 # The top is mostly empty rows, so the density target only decides how tightly
 # each unit gathers around its partition pins, macros and ports.
