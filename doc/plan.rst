@@ -630,6 +630,36 @@ M6 pins.
    * - Current per VDD bump over a partition (7 bumps)
      - 21 mA
 
+The first routed top (run top-06) had 1.2 um M8 and M9 straps in pairs at
+10 um and M7 pairs at 10 um over the partitions, and read 4.85% at the
+partitions and 2.5% at the overflow macros. The grid of run top-07 keeps the
+bump array and changes three things:
+
+- M8 and M9 straps are 1.6 um wide in VDD and VSS pairs at 5.2 um, 1.0 um
+  apart (the deck's spacing for wide metal). That is about a third of the
+  mesh's resistance per square. M8 stays under 1.805 um, above which the deck
+  wants two cuts in every via to it, since the M5 to M8 stacks keep to one row
+  of cuts to spare M6.
+- Over each partition, M7 straps of 0.544 um (the widest that M7 allows) stand
+  in pairs at 1.536 um. M7 carries no top signal there.
+- Every bump feeds all M9 straps of its net under its 16 um pad, three points
+  on each (about nine per bump).
+
+Sign-off's drop analysis feeds a hardened partition's whole current into the
+midpoint of each of its M6 supply pins, and the 0.16 um pins then carry it
+sideways to the nearest M7 via. With a strap of each net within 0.8 um of any
+point, that path is short. The router's own solver, which spreads the
+partition's current along its pins, reads 1.25% (VDD) and 1.17% (VSS) on the
+same layout, against 1.57% and 1.56% with sign-off's solver (run top-07,
+with the cell powers of run top-06).
+
+Over the overflow macros the M5 to M8 stacks block M6, the only horizontal
+layer left there, and the global router leaves 19 edges over. Taking the
+stacks out over the macros cleared all but 4 of those edges, but the macros'
+own current then reached M8 only past their ends, over 0.12 um M5 straps,
+and the drop at the macros rose to 6.0%. Half the stacks gave 2.0%. The
+stacks stay, and the detailed router clears the edges.
+
 
 Test
 ----
