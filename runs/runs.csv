@@ -33,10 +33,10 @@ chip-01,both,da9dbf9,netlist simulation,,,,,,,,chip-01-netlist-simulation,"gate-
 stop-11,rri_stop,f962b72,sign-off,23.5,0,8.1,0,0,9764,69.2,stop-11-final,frozen RTL; 9_eco stage repairs hold on the extracted routed database; every reported sign-off check passes
 top-06,rri_top,f962b72,detailed route,45.3,0,9.3,10,70,6306.5,,top-06-final,"on the partition's extracted views; hold buffers 5.27%; flat insertion 646 ps, skew 132 ps, shift hold -19.1 ps"
 top-07,rri_top,d324fd4,detailed route,11.0,0,12.3,19,0,6541.6,,top-07-grid,"M8/M9 1.6 um straps at 5.2 um and dense M7 over the partitions; M5 closed at the macro pin edges; 7_eco hold stage; drop 1.57%/1.56% by sign-off's solver; flat setup -956.8 ps on the untimed BIST enable into the partitions"
-top-08a,rri_top,uncommitted,detailed route trial,,,,,,,,top-08-clock-budgets,generator in the west strip; macros hung on early tree nets without a tap buffer slowed groups 2 and 3; ECO stopped at its buffer cap (RSZ-0060)
-top-08b,rri_top,uncommitted,detailed route,14.6,0,9.3,33,0,6131.6,,top-08-clock-budgets,"tap buffers and delays for the macros; flat skew 76.7 ps; test_clk 781.9 ps at the register-ring root; flat shift hold -15.7 ps at FF on the D2D credit inputs"
-top-08c,rri_top,uncommitted,detailed route trial,,,,,,,,top-08-clock-budgets,50 ps shift hold lead on the D2D credit and scan inputs; ECO stopped at its buffer cap (RSZ-0060)
-top-08d,rri_top,uncommitted,detailed route,6.0,0,9.5,40,0,6278.9,,top-08-clock-budgets,"flat clocks pass (test_clk 756.3 ps); flat shift setup -36.8 ps at the register-ring inputs behind 330 ps of hold buffers"
-top-08e,rri_top,uncommitted,detailed route trial,,,,,,,,top-08-clock-budgets,setup cut on the ring inputs in shift; ECO stopped at its buffer cap with 8 ps of hold margin at the tree stage
-top-08f,rri_top,uncommitted,detailed route,11.0,0,9.9,28,0,6028.9,,top-08-clock-budgets,"flat clocks and flat timing pass (skew 102.7 ps, test_clk 761.6 ps); sign-off's timer refused the ring-input walk and the BIST bound of the constraints"
-top-08,rri_top,uncommitted,detailed route,4.9,0,7.5,19,0,6069.6,,top-08-clock-budgets,"flat clocks and flat timing pass: skew 88.8 ps, clk 615.1 ps, test_clk 754.1 ps, shift hold +8.8 ps at FF; hold buffers 4.50%"
+top-08a,rri_top,before 3d636ea,detailed route trial,,,,,,,,top-08-clock-budgets,generator in the west strip; macros hung on early tree nets without a tap buffer slowed groups 2 and 3; ECO stopped at its buffer cap (RSZ-0060)
+top-08b,rri_top,before 3d636ea,detailed route,14.6,0,9.3,33,0,6131.6,,top-08-clock-budgets,"tap buffers and delays for the macros; flat skew 76.7 ps; test_clk 781.9 ps at the register-ring root; flat shift hold -15.7 ps at FF on the D2D credit inputs"
+top-08c,rri_top,before 3d636ea,detailed route trial,,,,,,,,top-08-clock-budgets,50 ps shift hold lead on the D2D credit and scan inputs; ECO stopped at its buffer cap (RSZ-0060)
+top-08d,rri_top,before 3d636ea,detailed route,6.0,0,9.5,40,0,6278.9,,top-08-clock-budgets,"flat clocks pass (test_clk 756.3 ps); flat shift setup -36.8 ps at the register-ring inputs behind 330 ps of hold buffers"
+top-08e,rri_top,before 3d636ea,detailed route trial,,,,,,,,top-08-clock-budgets,setup cut on the ring inputs in shift; ECO stopped at its buffer cap with 8 ps of hold margin at the tree stage
+top-08f,rri_top,before 3d636ea,detailed route,11.0,0,9.9,28,0,6028.9,,top-08-clock-budgets,"flat clocks and flat timing pass (skew 102.7 ps, test_clk 761.6 ps); sign-off's timer refused the ring-input walk and the BIST bound of the constraints"
+top-08,rri_top,3d636ea,detailed route,4.9,0,7.5,19,0,6069.6,,top-08-clock-budgets,"flat clocks and flat timing pass: skew 88.8 ps, clk 615.1 ps, test_clk 754.1 ps, shift hold +8.8 ps at FF; hold buffers 4.50%"

@@ -105,3 +105,33 @@ The partition's views come from its functional constraints, which hold
 ``mbist_en`` by case analysis, so the top never times the net into that pin,
 and the repair strung 30 small buffers on it. Flat, the path ends at the
 partition's synchronizer, inside one clock.
+
+Sign-off, in part
+-----------------
+
+A whole ``signoff run signoff/rri_top.toml`` on this layout was stopped after
+106 minutes, once the clock work of run top-08 was ready, so that the final
+layout could take the machine. By then every check that had finished passed
+except drc; routing and the constraint audits (clocks, sdc, constrained,
+exceptions, levels, goals) had not finished::
+
+    PASS  structure 6/6   design 14/14   equiv 6/6   rtl 6/6   bench 17/17
+    PASS  coverage 3/3    gatesim 24/24  placement 4/4  mutants 2/2  lvs 7/7
+    PASS  power 4/4       crossings 10/10  grid 7/7   parasitics 3/3
+    PASS  electrical 25/25  corners 17/17  slack 72/72  ir 2/2  macros 11/11
+    FAIL  drc 3 of 4 items passed
+        fail rule/M4.W.3: 2318 of 'M4 vertical width may not be an even
+        integer multiple of its minimum width' ... stock blocks have none
+        note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+        note: the deck ran on 485 of the die's 2425 windows
+
+The drop read 1.59% (VDD) and 1.54% (VSS) at 327 mW, against 1.8%. Every
+M4.W.3 marker lies inside the outline of one of the partitions' 160
+register-file macros, and none at the top's own ten: the deck draws the LEF
+pins of the macros that the top instantiates, while those inside the
+partition stay empty cells of its GDS. The partition's M4 to M5 via pads on
+those macros' supply rails then stand alone as 96 nm high M4. The partition's
+own run, which draws its macros' pins, passed drc (run stop-11). The item is
+listed in ``signoff/pending`` as a tool row.
+
+Picture: runs/pictures/top-07-final.png.
