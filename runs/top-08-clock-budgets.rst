@@ -163,7 +163,50 @@ Open and unchecked
 - The 600 ps bound on ``mbist_en`` comes from the flat path of top-07 and not
   from a limit of the specification.
 - The setup cut on the ring inputs in shift is checked by the constraints
-  themselves. SIGNOFF_LINE
-- Not run: sign-off, ``check-flow-rri_top``, ``check-cells-rri_top``,
-  ``check-scan``, equivalence and the gate-level runs. The scan chains were
-  stitched again by location on the new placement, so their order changed.
+  themselves.
+
+Checks on the final layout
+--------------------------
+
+These ran after the clock work, on commit 3d636ea and, for the CI dry run, in
+a clean clone of bdfa1f4 with the same layout scripts.
+
+=============================== ================================================
+check                           result
+=============================== ================================================
+check-flow-rri_top              passes; setup +27.7 ps, hold +30.1 ps (SS) and
+                                +10.1 ps (FF) in func, capture and bist; shift
+                                setup +181.4 ps; unconstrained endpoints as
+                                listed
+check-cells-rri_top             passes, 4.50% hold buffers, 0 SLVT
+check-scan                      32 chains of 1,926 to 2,164, no phase change,
+                                phases +5.6% to -5.9%
+gatesim-scan                    passes, 4,200 captured macro-read bits masked
+gatesim-mbist                   passes, planted faults reported
+equiv-rri_top                   equivalent
+CI dry run (``.ci/run``)        25 passed, 0 failed
+=============================== ================================================
+
+Sign-off
+--------
+
+``signoff run signoff/rri_top.toml`` on this layout, started at 02:52 on
+commit 3d636ea, and ``-D variant=shift --only power,ir``::
+
+    PASS  structure 6/6  design 14/14  equiv 6/6  rtl 6/6  bench 17/17
+    PASS  coverage 3/3   gatesim 24/24  placement 4/4  mutants 2/2  lvs 7/7
+    PASS  power 4/4      grid 7/7  parasitics 3/3  electrical 25/25
+    PASS  slack 72/72    corners 17/17  ir 2/2  macros 11/11  crossings 10/10
+    PASS  exceptions 3/3  clocks 38/38  sdc 40/40
+    OPEN  drc          3 of 4 items passed (M4.W.3 tool row, as in top-07)
+    FAIL  constrained  26 of 33 items passed
+        fail output_delay/func: 32 outputs have no set_output_delay: scan_out[0], ...
+        fail endpoints/shift: 32 endpoints are unconstrained: scan_out[0], ...
+    shift variant: PASS power 5/5 (48.6 mW), PASS ir 2/2 (0.64% VDD, 0.59% VSS)
+
+The functional drop reads 1.59% (VDD) and 1.54% (VSS) at 326 mW. The
+constrained items are the 32 ``scan_out`` ports that the layout gate already
+listed; they are now also rows of ``signoff/pending``. Routing, levels, goals
+and record had not finished after 2 h 35 min, when this record was written;
+the constraint audits took about 20 minutes a mode, one mode at a time.
+
