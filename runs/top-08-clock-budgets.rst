@@ -206,7 +206,15 @@ commit 3d636ea, and ``-D variant=shift --only power,ir``::
 
 The functional drop reads 1.59% (VDD) and 1.54% (VSS) at 326 mW. The
 constrained items are the 32 ``scan_out`` ports that the layout gate already
-listed; they are now also rows of ``signoff/pending``. Routing, levels, goals
-and record had not finished after 2 h 35 min, when this record was written;
-the constraint audits took about 20 minutes a mode, one mode at a time.
+listed; they are now also rows of ``signoff/pending``. The run ended after
+2 h 41 min, the constraint audits taking about 20 minutes a mode, one mode at
+a time::
+
+    PASS  routing      6 of 6 items passed, 9644 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for rri_top-func: run once with --record, and commit it
+    figures: ... power_mw=325.96 setup_slack_ns=0.027645 hold_slack_ns=0.010361
+    SIGNOFF FAIL rri_top-func (not signed off): 27 passed; failed: constrained, record; open: drc
 

@@ -17,7 +17,8 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 variant (SIGNOFF PASS, run stop-11), and its shift variant passes power and IR
 drop. The top routes without a router fault, meets its drop and every flat
 clock and timing target of the own checks (run top-08), and its whole sign-off
-run on the final layout is recorded under Sign-off below.
+run on the final layout ends on SIGNOFF FAIL, on the unconstrained
+`scan_out` ports and a missing record row (Sign-off below).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -68,7 +69,12 @@ A whole `signoff run signoff/rri_top.toml` on the layout of commit 3d636ea
 | drc | open: M4.W.3 inside the partitions' register-file macros, a tool row (Open items) |
 | macros, crossings, exceptions, clocks, sdc | pass |
 | constrained | fails on the 32 `scan_out` ports (no output delay outside shift, no timed path in any mode), listed in `signoff/pending` after this run |
-| routing, levels, goals, record | still running when this commit was made (the run started at 02:52 and had taken 2 h 35 min) |
+| routing (6 of 6), levels, goals | pass |
+| record | fails: `runs/signoff.csv` has no row for `rri_top-func`, which only a whole run with `--record` writes |
+
+The run ended at 05:33 on `SIGNOFF FAIL rri_top-func (not signed off): 27
+passed; failed: constrained, record; open: drc`. Its slack figures are
++27.6 ps setup and +10.4 ps hold, at 326 mW.
 
 The shift variant (`-D variant=shift --only power,ir`) reads 48.6 mW and a
 drop of 0.64% (VDD) and 0.59% (VSS). The partition's whole run (stop-11)
@@ -91,8 +97,11 @@ Listed with their figures in `signoff/pending`, except where noted.
   constraints give the ports no output delay. Flat timing in shift times the
   chains through the partitions. A view written with scan_en free, and output
   delays in every mode, would close it.
-- The top's whole sign-off on the final layout has no verdict yet: routing,
-  levels, goals and record were still running at this commit.
+- The top's whole sign-off must be run again with `--record`, so that
+  `runs/signoff.csv` holds its figures; with the `scan_out` rows now in
+  `signoff/pending`, constrained will read open. A whole top run takes about
+  2 h 40 min, most of it in the constraint audits (about 20 minutes a mode,
+  one mode at a time) and the routing trace.
 - The partition's utilization is 69.2% against the 62% it was sized for.
 - The top's hold ECO stage places about 1,100 small cells, close to its cap
   of 2% of the instances; three trials stopped at the cap (run top-08).
