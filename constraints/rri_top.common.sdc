@@ -160,6 +160,15 @@ if {$sdc_mode eq "shift"} {
     }
 }
 
+# Outside shift each partition gates its scan outputs with scan_en, which every
+# other mode holds at 0, so the scan_out ports stay low and carry no data. The
+# partitions' timing views have no logic function to carry that constant, so
+# where the partitions stand as blocks it is set on their scan_out pins, as the
+# netlist gives it in flat timing. The layout mode leaves scan_en free.
+if {$sdc_mode ni {shift flow} && $partitions_as_blocks} {
+    set_case_analysis 0 [get_pins {u_stop*/scan_out[*]}]
+}
+
 # BIST ENABLE
 # The partitions' timing views hold mbist_en constant, so they carry no check on
 # it, and the wire from the top's synchronizer to the partition pins would go

@@ -15,10 +15,12 @@ views-rri_top: $(BUILD)/rri_top/rri_top.lef $(HANDOFF_CORNERS:%=$(BUILD)/rri_top
 
 # The views are timed from an SDC without set_driving_cell: the timing model
 # would otherwise count the port driver into every arc.
-$(BUILD)/rri_top/views.sdc: constraints/rri_top.func.sdc constraints/rri_top.common.sdc
+# They take their own constraints, which leave scan_en free so that the scan
+# outputs have arcs.
+$(BUILD)/rri_top/views.sdc: constraints/rri_top.views.sdc constraints/rri_top.common.sdc
 	@mkdir -p $(@D)
 	grep -v 'set_driving_cell' constraints/rri_top.common.sdc > $@.common
-	sed -e '/rri_top.common.sdc/{r $@.common' -e 'd}' constraints/rri_top.func.sdc > $@
+	sed -e '/rri_top.common.sdc/{r $@.common' -e 'd}' constraints/rri_top.views.sdc > $@
 	rm $@.common
 
 $(BUILD)/rri_top/rri_top.lef: $(BUILD)/rri_top/final.odb flow/handoff_views.tcl

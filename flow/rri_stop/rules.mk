@@ -5,7 +5,8 @@ STOP_BUILD := $(BUILD)/rri_stop
 STOP_FLOW := flow/rri_stop
 STOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STOP_SDC := constraints/rri_stop.func.sdc
-STOP_SDC_FILES := $(wildcard constraints/rri_stop.*.sdc)
+# The views' constraints serve the views alone, so the layout stages don't take them.
+STOP_SDC_FILES := $(filter-out constraints/rri_stop.views.sdc,$(wildcard constraints/rri_stop.*.sdc))
 STOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place 7_chains 8_cts 9_route 9_eco final
 STOP_SCRIPT_1_floorplan := floorplan.tcl
 STOP_SCRIPT_2_macros := macros.tcl
@@ -90,9 +91,13 @@ $(eval $(call stop_stage,final,$(STOP_BUILD)/9_eco.odb))
 # VIEWS
 # The views are timed from an SDC without set_driving_cell: the abstract would
 # otherwise count the port driver into every arc.
-$(STOP_BUILD)/views.sdc: $(STOP_SDC) constraints/rri_stop.common.sdc
+# They take their own constraints, which leave scan_en free so that the scan
+# ports have arcs.
+$(STOP_BUILD)/views.sdc: constraints/rri_stop.views.sdc constraints/rri_stop.common.sdc
 	@mkdir -p $(@D)
-	{ grep -v '^source constraints/rri_stop.common.sdc' $(STOP_SDC); grep -v 'set_driving_cell' constraints/rri_stop.common.sdc; } > $@
+	grep -v 'set_driving_cell' constraints/rri_stop.common.sdc > $@.common
+	sed -e '/rri_stop.common.sdc/{r $@.common' -e 'd}' constraints/rri_stop.views.sdc > $@
+	rm $@.common
 
 $(STOP_BUILD)/rri_stop.lef: $(STOP_BUILD)/$(STOP_VIEW_STAGE).odb $(STOP_FLOW)/abstract.tcl
 	@mkdir -p $(STOP_BUILD)/logs

@@ -5,7 +5,8 @@ TOP_FLOW := flow/rri_top
 TOP_RTL := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SYNTH_SDC := constraints/rri_top.func.sdc
 TOP_SDC := constraints/rri_top.flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/rri_top.*.sdc)
+# The views' constraints serve the hand-off views alone, so the layout stages don't take them.
+TOP_SDC_FILES := $(filter-out constraints/rri_top.views.sdc,$(wildcard constraints/rri_top.*.sdc))
 TOP_MODES := func shift capture bist
 TOP_SCRIPT_1_floorplan := floorplan.tcl
 TOP_SCRIPT_2_pins := pins.tcl
