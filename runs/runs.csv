@@ -40,3 +40,6 @@ top-08d,rri_top,before 3d636ea,detailed route,6.0,0,9.5,40,0,6278.9,,top-08-cloc
 top-08e,rri_top,before 3d636ea,detailed route trial,,,,,,,,top-08-clock-budgets,setup cut on the ring inputs in shift; ECO stopped at its buffer cap with 8 ps of hold margin at the tree stage
 top-08f,rri_top,before 3d636ea,detailed route,11.0,0,9.9,28,0,6028.9,,top-08-clock-budgets,"flat clocks and flat timing pass (skew 102.7 ps, test_clk 761.6 ps); sign-off's timer refused the ring-input walk and the BIST bound of the constraints"
 top-08,rri_top,3d636ea,detailed route,4.9,0,7.5,19,0,6069.6,,top-08-clock-budgets,"flat clocks and flat timing pass: skew 88.8 ps, clk 615.1 ps, test_clk 754.1 ps, shift hold +8.8 ps at FF; hold buffers 4.50%"
+top-09,rri_top,967e0a8,detailed route,2.1,0,12.6,40,0,6071.5,,top-09-scan-views,"partition views with scan output arcs; layout gate +26.3 ps setup, +12.6 ps hold at FF; flat test_clk insertion 781.9 ps against 765 (open); flat func setup +9.3 ps, shift hold +4.6 ps at FF"
+top-10a,rri_top,"b8db612, trial",detailed route,7.9,0,12.7,40,0,6148.4,,top-09-scan-views,"repeater pitch 160 um (not kept): test_clk insertion 758.9 ps; flat func setup -4.9 ps at the D2D credit registers"
+top-10b,rri_top,"b8db612, trial",detailed route,2.0,0,11.0,38,0,6013.5,,top-09-scan-views,"phase lines alone at 160 um (not kept): test_clk insertion 777.0 ps; flat shift hold -8.0 ps at FF at the D2D credit registers"
