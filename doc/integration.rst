@@ -133,7 +133,12 @@ The Makefile builds every view from the repository:
      - Outline, pins on their edges and layers, power on M8 and M9, and
        routing blockages up to M7.
    * - Liberty
-     - Timing views at SS and FF for each mode.
+     - Timing views at SS, TT and FF, each written with one corner loaded.
+       They follow the functional constraints with ``scan_en`` free, so the
+       scan outputs have clock-to-output arcs; ``test_mode`` and
+       ``mbist_en`` are held at their functional values, and the scan inputs
+       are held low and carry no check. A view has no logic function, so in
+       the other modes the integrator holds what the mode holds.
    * - Netlist
      - Routed Verilog netlists of the top and of ``rri_stop``.
    * - SPEF

@@ -30,3 +30,4 @@ rri_top-func,setup_slack_ns,0.026833
 rri_top-func,synth_cells,21571
 rri_top-func,timed_endpoints,113285
 rri_top-func,wire_length_um,1.32583e+06
+rri_top-shift,power_mw,48.603

@@ -80,8 +80,8 @@ Worst slack over the four modes is +26.8 ps setup (SS) and +10.6 ps hold
 (FF). The constrained check, which failed on the 32 `scan_out` ports in run
 top-08, passes since the partition's timing views carry arcs to its scan
 outputs (`runs/top-09-scan-views.rst`). The shift variant (`-D variant=shift
---only power,ir`) is in the run record. The partition's whole run (stop-11)
-passes every check.
+--only power,ir --record`) reads 48.6 mW and a drop of 1.13% (VDD) and 0.74%
+(VSS). The partition's whole run (stop-11) passes every check.
 
 The verdict is OPEN, not PASS, because of the DRC tool row alone. The own
 checks add one miss that sign-off does not measure: the flat insertion from
@@ -113,6 +113,10 @@ Listed with their figures in `signoff/pending`, except where noted.
   top does not time the chains' entry from the top's registers into each
   partition. Flat timing in shift does: hold at every scan input (SI) of the
   partitions' registers is +10.8 ps at FF or more (run top-09).
+- The top's worst drop in both power variants (1.63% VDD at 326.1 mW, 1.13%
+  in shift) is at one clock buffer on a short row in the 5.2 um channel east
+  of `u_stop3`, whose rail is fed from afar (run top-09). It is within the
+  1.8% limit, but the channel rows need a strap of their own or no cells.
 - The partition's utilization is 69.2% against the 62% it was sized for.
 - The top's hold ECO stage places about 1,100 small cells (1,118 in top-09),
   close to its cap of 2% of the instances; three trials stopped at the cap
