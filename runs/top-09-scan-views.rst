@@ -125,11 +125,10 @@ wrote the top's 15 figures to ``runs/signoff.csv``.
 The shift variant (``-D variant=shift --only power,ir --record``) read
 48.6 mW, as in top-08, but a drop of 1.13% (VDD) and 0.74% (VSS) against
 0.64% and 0.59% there. The worst point of both variants on VDD, and of shift
-on VSS, is one clock buffer, ``clkbuf_4_1_0__16779_`` at (629.9, 198.45), on
-a short row in the 5.2 um channel east of ``u_stop3`` that holds only that
-buffer and fillers: the rail of that row piece is fed from afar, so a single
-clock buffer there reads the die's worst drop. Both figures are within the
-1.8% limit; the channel rows want a strap of their own or no cells.
+on VSS, is one clock buffer, ``clkbuf_4_1_0__16779_`` at (629.9, 198.45): at
+the west end of the egress rows, right beside ``u_stop3``'s east edge and
+next to two of the SRAM clock tap buffers. Both figures are within the 1.8%
+limit. Why that point reads higher than in top-08 was not analysed.
 
 The miss: test_clk insertion
 ----------------------------

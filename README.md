@@ -114,9 +114,9 @@ Listed with their figures in `signoff/pending`, except where noted.
   partition. Flat timing in shift does: hold at every scan input (SI) of the
   partitions' registers is +10.8 ps at FF or more (run top-09).
 - The top's worst drop in both power variants (1.63% VDD at 326.1 mW, 1.13%
-  in shift) is at one clock buffer on a short row in the 5.2 um channel east
-  of `u_stop3`, whose rail is fed from afar (run top-09). It is within the
-  1.8% limit, but the channel rows need a strap of their own or no cells.
+  in shift, against 0.64% in top-08) is at one clock buffer at the west end
+  of the egress rows, beside `u_stop3` (run top-09). It is within the 1.8%
+  limit; why that point reads higher than in top-08 was not analysed.
 - The partition's utilization is 69.2% against the 62% it was sized for.
 - The top's hold ECO stage places about 1,100 small cells (1,118 in top-09),
   close to its cap of 2% of the instances; three trials stopped at the cap
