@@ -176,10 +176,17 @@ The D2D ports bind in both runs. Their budgets count from the mean register
 arrival, and flat timing puts the 5% derates on about 540 ps of clock on each
 side. In this run the D2D outputs keep +9.3 ps, launched from word registers
 behind their lane gates; in top-10a the tree clocked the credit registers
-48 ps before the mean and the credit inputs missed. Where a port register
-lands in the tree builder's result moves by tens of picoseconds from run to
-run, and the latest of the word registers also sets the test_clk insertion.
-The next step is to give the egress port registers trees of their own,
-delayed to the mean as the partition's clock stage does, so that their
-arrival no longer follows the tree builder, and then to take up the line
-pitch again.
+48 ps before the mean and the credit inputs missed.
+
+The insertion miss is not a matter of a few late registers. In the top's own
+timing of this run (func, SS), egress group 1's word registers sit at 550 to
+574 ps from ``clk`` and the egress as a whole at 563 ps on average, and the
+latest of them reads 781.9 ps from ``test_clk`` flat: the shift path to that
+group is about 210 ps longer than its functional path, so with the
+functional balance the whole group stands within about 20 ps of the limit.
+The levers are that difference (a faster phase line to the east groups) and
+the groups' functional target: they aim 10 ps ahead of the partitions'
+register mean, where the specification allows 30. Any faster line must also
+be balanced on extracted wires, since the tree stage's estimate does not see
+a wider rule, and the partitions' 30 ps lead over their groups in shift
+guards the chains' entry into them.

@@ -98,9 +98,11 @@ Listed with their figures in `signoff/pending`, except where noted.
   came out one level deeper than in top-08. Two trials that spaced the
   repeaters of the lines at 160 um instead of 100 um read 758.9 ps and
   777.0 ps, each with a new flat miss at the D2D credit registers (setup
-  -4.9 ps, shift hold -8.0 ps at FF), and were not kept. The egress port
-  registers need trees of their own, delayed to their clock's mean as in the
-  partition, before the line spacing is taken up again.
+  -4.9 ps, shift hold -8.0 ps at FF), and were not kept. The shift path to
+  group 1 is about 210 ps longer than its functional one, so the whole group
+  stands near the limit; the levers are a faster phase line to the east
+  groups, balanced on extracted wires, and a larger functional lead of the
+  top's groups over the partitions (10 ps now, 30 ps allowed).
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
