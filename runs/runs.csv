@@ -43,3 +43,4 @@ top-08,rri_top,3d636ea,detailed route,4.9,0,7.5,19,0,6069.6,,top-08-clock-budget
 top-09,rri_top,967e0a8,detailed route,2.1,0,12.6,40,0,6071.5,,top-09-scan-views,"partition views with scan output arcs; layout gate +26.3 ps setup, +12.6 ps hold at FF; flat test_clk insertion 781.9 ps against 765 (open); flat func setup +9.3 ps, shift hold +4.6 ps at FF"
 top-10a,rri_top,"b8db612, trial",detailed route,7.9,0,12.7,40,0,6148.4,,top-09-scan-views,"repeater pitch 160 um (not kept): test_clk insertion 758.9 ps; flat func setup -4.9 ps at the D2D credit registers"
 top-10b,rri_top,"b8db612, trial",detailed route,2.0,0,11.0,38,0,6013.5,,top-09-scan-views,"phase lines alone at 160 um (not kept): test_clk insertion 777.0 ps; flat shift hold -8.0 ps at FF at the D2D credit registers"
+top-10c,rri_top,"2ce2266, trial",detailed route,28.5,0,14.0,13,0,6116.1,,top-09-scan-views,"top groups 25 ps ahead of the partitions (not kept): flat balance 34.3 ps against 30, test_clk insertion 787.7 ps"

@@ -186,7 +186,11 @@ group is about 210 ps longer than its functional path, so with the
 functional balance the whole group stands within about 20 ps of the limit.
 The levers are that difference (a faster phase line to the east groups) and
 the groups' functional target: they aim 10 ps ahead of the partitions'
-register mean, where the specification allows 30. Any faster line must also
+register mean, where the specification allows 30. Trial top-10c set that
+lead to 25 ps and changed nothing else: the flat balance between the top's
+registers and the partitions' read 34.3 ps (limit 30) and the test_clk
+insertion 787.7 ps, since the trees behind the roots came out different
+again and moved more than the lead. It was not kept. Any faster line must also
 be balanced on extracted wires, since the tree stage's estimate does not see
 a wider rule, and the partitions' 30 ps lead over their groups in shift
 guards the chains' entry into them.

@@ -101,8 +101,9 @@ Listed with their figures in `signoff/pending`, except where noted.
   -4.9 ps, shift hold -8.0 ps at FF), and were not kept. The shift path to
   group 1 is about 210 ps longer than its functional one, so the whole group
   stands near the limit; the levers are a faster phase line to the east
-  groups, balanced on extracted wires, and a larger functional lead of the
-  top's groups over the partitions (10 ps now, 30 ps allowed).
+  groups, balanced on extracted wires. A larger functional lead of the top's
+  groups over the partitions (25 ps in trial top-10c, 10 ps now) broke the
+  30 ps balance limit and left the insertion at 787.7 ps.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
