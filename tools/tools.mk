@@ -8,6 +8,8 @@ SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_THREADS := 8
 PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+# Procedures that wrap the tool's own commands, sourced by the layout stages.
+PNR_PROCS := tools/pnr_procs.tcl
 
 # Pictures and the floorplan check run in plain OpenROAD, which cannot read the
 # place-and-route tool's databases, so both read the stage's DEF.
@@ -31,4 +33,4 @@ EQUIV := eqcheck
 EQUIV_THREADS := 4
 EQUIV_CMD = tools/equiv.sh
 
-export SYNTH_THREADS PNR_THREADS OPENROAD_THREADS SIM_THREADS EQUIV_THREADS
+export SYNTH_THREADS PNR_THREADS OPENROAD_THREADS SIM_THREADS EQUIV_THREADS PNR_PROCS
