@@ -1,4 +1,5 @@
 source flow/rri_top/open.tcl
+source flow/rri_top/lines.tcl
 
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -535,8 +536,8 @@ estimate_parasitics -placement
 # SHIFT PHASES
 # test_clk enters at the west edge beside the generator, which the placement
 # holds in the west strip. Each phase gate then drives its group's mux and its
-# partition's two muxes, each group and each partition by a repeater line of its
-# own, over up to 800 um. A partition's two muxes share their line, so that hold
+# partition's two muxes, each group and each partition by a wide repeater line
+# of its own, over up to 840 um. A partition's two muxes share their line, so that hold
 # between its clk and rr_clk trees is not charged the derates of two separate
 # lines. The earlier lines are then delayed until the registers of every root
 # of the phase see the edge together.
@@ -551,6 +552,15 @@ foreach inst [$block getInsts] {
     }
 }
 set phase_gates [lmap name [lsort -dictionary [dict keys $phase_gates]] { dict get $phase_gates $name }]
+# Each phase gate drives up to four lines: the ICGx4 gives their first
+# repeaters a sharper edge than the ICGx1 that synthesis chose.
+set phase_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate $phase_gates { $gate swapMaster $phase_gate_master }
+# The lines are wide and carry a repeater every 320 um (lines.tcl). Spaced
+# 250 um, they reached 673.0 ps of test_clk insertion (trial top-11e), against
+# 671.0 ps at 320 um (trial top-11f).
+create_line_rule
+set repeater_pitch [dbu 320.0]
 set shift_ends {}
 set shift_lines {}
 foreach gate $phase_gates phase {0 1 2 3} {
@@ -575,8 +585,11 @@ foreach gate $phase_gates phase {0 1 2 3} {
         dict set shift_lines $line [list $phase $muxes]
     }
 }
+set repeater_pitch [dbu 100.0]
+widen_lines [lmap net [$block getNets] { expr {[regexp {_shift_\d+_out$} [$net getName]] ? $net : [continue]} }]
+puts "shift lines: [llength [line_nets]] nets on the wide rule"
 detailed_placement
-estimate_parasitics -placement
+estimate_lines
 
 # Arrival at a root's registers in shift: at its shift input, plus the time
 # from its functional input to its registers in the layout mode.
@@ -631,7 +644,7 @@ foreach phase {0 1 2 3} {
         }
         if {!$added} break
         detailed_placement
-        estimate_parasitics -placement
+        estimate_lines
         set times [lmap line $lines { shift_arrival [lindex [dict get $shift_lines $line] 1 0] }]
     }
 }
@@ -645,6 +658,9 @@ puts "shift balance: [llength $shift_delays] delay buffers ahead of the roots"
 # With 8 ps, the routed top came back with up to 10 ps of hold misses at the
 # D2D credit inputs, and the ECO stage ran into its 2% buffer cap (RSZ-0060).
 set hold_margin 12
+# The repairs run on the plain estimate, without the lines' own parasitics
+# (lines.tcl).
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -1,8 +1,14 @@
 source flow/rri_top/open.tcl
+source flow/rri_top/lines.tcl
 
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 set ::clock_tree_built 1
+# On the wide phase lines the partitions' roots led the top's by up to 36 ps
+# in shift (trial top-11f), which put flat hold at a D2D credit input 0.2 ps
+# under the limit after this stage had repaired it against the constraints'
+# 25 ps lead. Here the D2D credit and scan inputs hold from 40 ps earlier.
+set ::shift_hold_lead 40
 define_scenes
 
 # EXTRACTED TIMING
@@ -27,6 +33,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+keep_lines_on_wide_layers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2

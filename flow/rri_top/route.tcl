@@ -1,4 +1,5 @@
 source flow/rri_top/open.tcl
+source flow/rri_top/lines.tcl
 
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -42,6 +43,9 @@ puts "pin edge blockages: [llength $pin_edge_blockages] on M5"
 # GLOBAL ROUTE
 # The top is mostly empty. Its one dense spot is over the overflow macros, where
 # the D2D buses cross on M6 alone, so every layer keeps a reserve of 10%.
+# The wide phase lines keep to M6 and M7 (LINES).
+keep_lines_on_wide_layers
+
 set_global_routing_layer_adjustment M2-M7 0.1
 set congestion $report_dir/7_route_congestion.rpt
 global_route -congestion_report_file $congestion
