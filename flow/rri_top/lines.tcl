@@ -2,9 +2,10 @@
 # The four phases run from the generator in the west strip to roots up to
 # 840 um away. Their repeater lines are routed on M6 and M7 at 0.16 um, a width
 # of those layers' width table, with the spacing that the wide rule needs: about
-# a fifth of the resistance of the 0.032 um track. On the narrow track the line
-# to egress group 1 took about 390 ps of the 781.9 ps test_clk insertion of run
-# top-09; wide, with a repeater every 320 um, it takes about 250 ps.
+# a fifth of the resistance of the 0.032 um track. On the narrow track, with a
+# repeater every 100 um, the line to egress group 1 took 374 ps of the 781.9 ps
+# test_clk insertion of run top-09; wide, with a repeater every 320 um, it takes
+# 281 ps (run top-11; late arrivals at SS).
 #
 # The placement estimate prices every clock trunk as a narrow wire, so a wide
 # line would be timed about 1.4 times slower than it is routed, and the shift
