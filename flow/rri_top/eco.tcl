@@ -35,6 +35,43 @@ foreach inst [$block getInsts] {
 }
 keep_lines_on_wide_layers
 global_route -start_incremental
+
+# SLEW ON EXTRACTED WIRES
+# The repairs before routing judge slew on estimated wires. In the whole
+# sign-off of run top-11 one partition output, u_stop3/ring_out_data[133],
+# drove 0.326 ns of slew at SS into a repair buffer, where the cells' Liberty
+# allows 0.32 ns. A partition's output driver is fixed, so each net that a
+# partition drives and whose extracted slew at a load reaches 95% of that limit
+# gets a BUFx4 beside the partition pin, which then drives the wire. The
+# buffers are legalized and routed with the hold buffers below.
+set slew_buffer [get_lib_cells BUFx4_ASAP7_75t_R]
+set slew_fixes {}
+set slew_limit 320.0
+foreach stop [stop_instances] {
+    foreach iterm [$stop getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set worst [expr {max($worst, $slew / $slew_limit)}]
+        }
+        if {$worst < 0.95} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend slew_fixes [list [$net getName] [um $x] [um $y] $worst]
+    }
+}
+foreach fix $slew_fixes {
+    lassign $fix name x y worst
+    insert_buffer -buffer_cell $slew_buffer -net [get_nets $name] -location [list $x $y] -buffer_name slew_buffer
+    puts [format "slew: %s at %.0f%% of its limit, buffered at its driver" $name [expr {100 * $worst}]]
+}
+puts "slew: [llength $slew_fixes] partition outputs buffered"
+
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
