@@ -44,3 +44,12 @@ top-09,rri_top,967e0a8,detailed route,2.1,0,12.6,40,0,6071.5,,top-09-scan-views,
 top-10a,rri_top,"b8db612, trial",detailed route,7.9,0,12.7,40,0,6148.4,,top-09-scan-views,"repeater pitch 160 um (not kept): test_clk insertion 758.9 ps; flat func setup -4.9 ps at the D2D credit registers"
 top-10b,rri_top,"b8db612, trial",detailed route,2.0,0,11.0,38,0,6013.5,,top-09-scan-views,"phase lines alone at 160 um (not kept): test_clk insertion 777.0 ps; flat shift hold -8.0 ps at FF at the D2D credit registers"
 top-10c,rri_top,"2ce2266, trial",detailed route,28.5,0,14.0,13,0,6116.1,,top-09-scan-views,"top groups 25 ps ahead of the partitions (not kept): flat balance 34.3 ps against 30, test_clk insertion 787.7 ps"
+top-11a,rri_top,"before daa62f1, trial","detailed route, hold ECO stopped",,,,29,0,,,top-11-wide-phase-lines,"wide phase lines at 250 um, balanced on the plain estimate (not kept): the hold ECO stopped at its buffer cap; partitions up to 165 ps ahead of their groups in shift"
+top-11b,rri_top,"before daa62f1, trial","detailed route, hold ECO stopped",,,,27,0,,,top-11-wide-phase-lines,"the same at 150 um (not kept): the same stop"
+top-11c,rri_top,"before daa62f1, trial",detailed route,-7.4,-20.8,14.7,42,0,6330.5,,top-11-wide-phase-lines,"line parasitics in every estimate of the tree stage, 250 um (not kept): test_clk insertion 666.8 ps; hold buffers 6.71%, flat func setup -5.3 ps"
+top-11d,rri_top,"before daa62f1, trial",detailed route,5.6,0,14.0,42,0,6413.3,,top-11-wide-phase-lines,"the same at 200 um (not kept): test_clk insertion 704.8 ps, hold buffers 7.87%"
+top-11e,rri_top,"before daa62f1, trial",detailed route,3.2,0,12.8,34,0,6042.0,,top-11-wide-phase-lines,"line parasitics in the shift balance alone, 250 um (not kept): test_clk insertion 673.0 ps; flat shift hold -25.2 ps at FF at the D2D credit registers"
+top-11f,rri_top,"before daa62f1, trial",detailed route,9.8,0,12.2,41,0,6059.4,,top-11-wide-phase-lines,"the same at 320 um: test_clk insertion 671.0 ps, flat func setup +17.5 ps, flat shift hold -0.2 ps at FF at one D2D credit register"
+top-11g,rri_top,"before daa62f1, trial",detailed route,-28.7,-1669.1,11.5,34,0,5678.8,,top-11-wide-phase-lines,"top-11f with a 40 ps shift hold lead in the constraints (not kept): placement moved, flat func setup -20.3 ps at the D2D outputs"
+top-11,rri_top,daa62f1,detailed route,9.8,0,12.2,41,0,6059.5,,top-11-wide-phase-lines,"wide phase lines, 40 ps lead in the hold ECO: flat clocks and flat timing pass; test_clk insertion 671.0 ps, flat func setup +17.5 ps, shift hold +8.5 ps at FF; hold buffers 3.89%"
+top-12,rri_top,db9ddff,detailed route,9.8,0,12.2,41,0,6060.0,,top-11-wide-phase-lines,"top-11 with five partition outputs buffered on extracted slew in the hold ECO: sign-off electrical 25 of 25 and slack 72 of 72 (partial run); flat figures as top-11"
