@@ -49,8 +49,8 @@ Fix
   the placed database of trial top-11a that ladder gave 68.2, 68.5 and 62.5 ps
   for the three long sections of group 1's line, against 74, 68 and 60 ps
   extracted after routing, where the plain estimate gave 98 to 104 ps.
-- The repairs of the tree stage run on the plain estimate (tools notes: with a
-  SPEF file read, the repair also buffers against crosstalk).
+- The repairs of the tree stage run on the plain estimate, without the lines'
+  file (the reason is in the tool notes, ``tools/README.rst``; trial top-11c).
 - The hold ECO stage repairs the D2D credit and scan inputs against a 40 ps
   lead of the partitions in shift, where the constraints keep 25 ps. On the
   wide lines the partitions led their groups by up to 36 ps (trial top-11f),

@@ -10,123 +10,137 @@ of the ring, the shift-clock generator and BIST control. The block targets
 ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, with hold also at FF, and has
 full scan on four staggered 200 MHz shift phases and memory BIST.
 
-![rri_top routed, run top-09](runs/pictures/top-09-final.png)
+![rri_top routed, run top-12](runs/pictures/top-12-final.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 (`LANES` = 4). The partition `rri_stop` is signed off in its functional
 variant (SIGNOFF PASS, run stop-11), and its shift variant passes power and IR
-drop. The top routes without a router fault, meets its drop and, in its own
-checks, every flat timing target and every flat clock target but one: the
-insertion from `test_clk` is 781.9 ps against 765 ps (run top-09). Its whole
-sign-off run on the final layout ends on SIGNOFF OPEN, with every check
-passing but DRC, which is open on a tool row (Sign-off below).
+drop. The top routes without a router fault and, in its own checks, meets
+every flat timing and flat clock target, the insertion from `test_clk` now
+included (671.0 ps against 765 ps, run top-11). Its last whole sign-off run
+(top-11) ended on SIGNOFF FAIL: electrical failed on the slew of one
+partition output net (0.3266 ns against 0.32 ns), and DRC is open on a tool
+row. The layout that the scripts now build (top-12) buffers that output, and a
+partial sign-off run on it passes electrical and slack; its whole run is still
+to be made (Sign-off below).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures are from commit 967e0a8 (layout of run top-09) and, for the
-partition, from commit f962b72 (run stop-11); each names its run record in
-`runs/` (table in `runs/index.rst`). "Flat" figures time the top with the four
+Figures are from commit daa62f1 (layout of run top-11; run top-12 of commit
+db9ddff adds five buffers to it and reads the same in flat timing and clocks)
+and, for the partition, from commit f962b72 (run stop-11); each names its
+run record in `runs/` (table in `runs/index.rst`). "Flat" figures time the top with the four
 partition netlists and their parasitics (`make flat-timing flat-clocks`);
 sign-off itself times the top against the partition's Liberty view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top layout gate +26.3 ps; flat +9.3 ps (func, capture, bist), +71.5 ps (shift) | stop-11, top-09 |
-| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top layout gate +12.6 ps at FF; flat +14.3 ps at FF (func), +21.2 ps (SS) and +4.6 ps (FF) in shift | stop-11, top-09 |
-| clock insertion from `clk` | 650 ps | 611.6 ps flat | top-09 |
-| clock insertion from `test_clk` | 765 ps | **781.9 ps flat, missed** (754.1 ps in top-08) | top-09 |
-| skew, flat | 120 ps | 79.5 ps; top flops 9.7 ps ahead of the partitions' register mean (limit 30 ps) | top-09 |
-| hold buffers | under 7% of cell area | 5.64% (rri_stop), 4.34% (rri_top) | stop-11, top-09 |
-| SLVT cells | at most 32% | 0% at both levels | stop-11, top-09 |
-| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-09 (`make check-scan`) |
-| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,163 flops flushed, second pattern intact, phases low at all 6 mode changes; 3,880 captured bits from macro read data masked | top-09 (`make gatesim-scan`) |
-| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-09 (`make gatesim-mbist`) |
+| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top layout gate +24.4 ps; flat +17.5 ps (func, capture, bist), +97.0 ps (shift) | stop-11, top-11 |
+| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top layout gate +12.3 ps at FF; flat +15.6 ps at FF (func), +31.7 ps (SS) and +8.5 ps (FF) in shift | stop-11, top-11 |
+| clock insertion from `clk` | 650 ps | 616.1 ps flat | top-11 |
+| clock insertion from `test_clk` | 765 ps | 671.0 ps flat (781.9 ps in top-09, before the wide phase lines) | top-11 |
+| skew, flat | 120 ps | 83.5 ps; top flops 12.6 ps ahead of the partitions' register mean (limit 30 ps) | top-11 |
+| hold buffers | under 7% of cell area | 5.64% (rri_stop), 3.89% (rri_top) | stop-11, top-11 |
+| SLVT cells | at most 32% | 0% at both levels | stop-11, top-11 |
+| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-11 (`make check-scan`) |
+| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, phases low at all 6 mode changes; 3,880 captured bits from macro read data masked | top-11 (`make gatesim-scan`) |
+| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-11 (`make gatesim-mbist`) |
 | static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional), 0.07% at 8.56 mW (shift) | stop-11 |
-| static IR drop, top share | 1.8% | VDD 1.63%, VSS 1.54% at 326.1 mW (sign-off) | top-09 |
-| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 0 router faults, 40 global-route edges over at the overflow macros, cleared by the detailed router | stop-11, top-09 |
-| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-09 |
+| static IR drop, top share | 1.8% | VDD 1.66%, VSS 1.54% at 326.2 mW (sign-off) | top-11 |
+| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 0 router faults, 41 global-route edges over at the overflow macros, cleared by the detailed router | stop-11, top-11 |
+| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-11 |
 | throughput | 7,600 replies per kcycle | 7,935 | bench run test=workload |
 | overflow drain | N + 32 cycles | 96 replies in 111 cycles | bench run test=overflow_drain |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 at both levels | function checks, `make ci` |
-| cells | about 325,000 as placed | 4 x 63,445 (rri_stop) + 45,731 (rri_top) = 299,511 | stop-11, top-09 |
+| cells | about 325,000 as placed | 4 x 63,445 (rri_stop) + 43,937 (rri_top) = 297,717 | stop-11, top-12 |
 | SRAM macros | 170 | 170 (40 per partition, 10 in the top) | synthesis |
 | partition outline | 1.5:1 at 62% | 146.88 x 220.32 um (1.500), 69.2% after tree and repair buffers | stop-11 |
 | top outline, channels | about 4:1, at most 12 um | 963.36 x 240.84 um (4.0:1), 5.18 um | top-06 |
 
 ## Sign-off
 
-A whole `signoff run signoff/rri_top.toml --record` on the layout of run
-top-09 (scripts of commit 967e0a8; the run's commit b8db612 adds only an open
-item) ended on
+A whole `signoff run signoff/rri_top.toml -j 6 --record` on the layout of run
+top-11 (commit daa62f1) ended on
 
-    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc;
-    not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL rri_top-func (not signed off): 27 passed; failed: electrical;
+    open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass |
-| placement, lvs, power, grid, parasitics, electrical, slack (72 of 72), corners | pass |
-| ir | pass: VDD 1.63%, VSS 1.54% at 326.1 mW (limit 1.8%) |
+| placement, lvs, power, grid, parasitics, slack (72 of 72), corners | pass |
+| electrical | **fail** on 2 pins of one net: slew 0.3266 ns at `rebuffer5072/A` and 0.3258 ns at `u_stop3/ring_out_data[133]`, against 0.32 ns at SS |
+| ir | pass: VDD 1.66%, VSS 1.54% at 326.2 mW (limit 1.8%) |
 | drc | open: M4.W.3 inside the partitions' register-file macros, a tool row (Open items) |
 | macros, crossings, exceptions, clocks, sdc, constrained (33 of 33) | pass |
 | routing (6 of 6), levels, goals | pass |
-| record | not applicable: the run wrote the top's 15 figures to `runs/signoff.csv`, which later runs are compared with |
+| record | not applicable: the run wrote the top's figures to `runs/signoff.csv`, which later runs are compared with |
 
-Worst slack over the four modes is +26.8 ps setup (SS) and +10.6 ps hold
-(FF). The constrained check, which failed on the 32 `scan_out` ports in run
-top-08, passes since the partition's timing views carry arcs to its scan
-outputs (`runs/top-09-scan-views.rst`). The shift variant (`-D variant=shift
---only power,ir --record`) reads 48.6 mW and a drop of 1.13% (VDD) and 0.74%
-(VSS). The partition's whole run (stop-11) passes every check.
+Worst slack over the four modes is +34.9 ps setup (SS) and +6.1 ps hold
+(FF, in shift, into the first stage of the settings handshake's request
+synchronizer). The run took 2 h 43 min. The slew miss is a partition output
+that drives a long top wire to a repair buffer; the partition's output
+driver is fixed, and the layout stages had judged slew on estimated wires. Run top-12 (commit db9ddff) adds to
+the hold ECO stage a buffer beside each partition output whose extracted slew
+reaches 95% of the limit (5 outputs); the layout is otherwise that of top-11,
+and flat timing and clocks read the same. On top-12, `signoff run ... --only
+electrical,slack` passes electrical (25 of 25) and slack (72 of 72: setup
++34.9 ps, hold +6.1 ps), and the shift variant (`-D variant=shift --only
+power,ir --record`) reads 48.7 mW and a drop of 1.17% (VDD) and 0.78%
+(VSS), both at the clock buffer beside `u_stop3` where the functional drop
+peaks. **The whole sign-off run on top-12,
+the layout that the scripts now build, has not been made.** The partition's
+whole run (stop-11) passes every check.
 
-The verdict is OPEN, not PASS, because of the DRC tool row alone. The own
-checks add one miss that sign-off does not measure: the flat insertion from
-`test_clk` (below).
+The top is not signed off: its last whole run failed electrical, the
+layout that fixes it has had only the partial runs above, and DRC stays open
+on its tool row.
 
 ## Open items
 
 Listed with their figures in `signoff/pending`, except where noted.
 
-- Flat insertion from `test_clk` is 781.9 ps against 765 ps (run top-09;
-  754.1 ps in top-08). The latest register is a D2D word register of egress
-  group 1, at the east end, 840 um of phase line from the generator in the
-  west strip; the tree that the tree builder made behind that group's root
-  came out one level deeper than in top-08. Two trials that spaced the
-  repeaters of the lines at 160 um instead of 100 um read 758.9 ps and
-  777.0 ps, each with a new flat miss at the D2D credit registers (setup
-  -4.9 ps, shift hold -8.0 ps at FF), and were not kept. The shift path to
-  group 1 is about 210 ps longer than its functional one, so the whole group
-  stands near the limit; the levers are a faster phase line to the east
-  groups, balanced on extracted wires. A larger functional lead of the top's
-  groups over the partitions (25 ps in trial top-10c, 10 ps now) broke the
-  30 ps balance limit and left the insertion at 787.7 ps.
+- The whole sign-off run on the layout that the scripts build (top-12) has
+  not been made; its partial runs pass electrical, slack and the shift
+  variant's power and IR drop (Sign-off above). Not in `signoff/pending`,
+  since no run of that layout has failed.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
-  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,460
-  markers in run top-09, every one inside a partition macro's outline). The
+  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,520
+  markers in run top-11, every one inside a partition macro's outline). The
   partition's own DRC, which draws them, passes (run stop-11). This is a tool
-  row, tried again with sign-off 1.6d in run top-09; that partition run is the
-  stand-in.
+  row, tried again with sign-off 1.6d in run top-11; that partition run is the
+  stand-in. No other rule is judged broken in the 485 of 2,425 windows that
+  the deck drew, which include stretches of the wide phase lines.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry from the top's registers into each
   partition. Flat timing in shift does: hold at every scan input (SI) of the
-  partitions' registers is +10.8 ps at FF or more (run top-09).
-- The top's worst drop in both power variants (1.63% VDD at 326.1 mW, 1.13%
-  in shift, against 0.64% in top-08) is at one clock buffer at the west end
-  of the egress rows, beside `u_stop3` (run top-09). It is within the 1.8%
-  limit; why that point reads higher than in top-08 was not analysed.
+  partitions' registers is +10.8 ps at FF or more (run top-11).
+- The top's worst VDD drop (1.66% at 326.2 mW in run top-11, 1.63% in top-09,
+  against 0.64% in top-08) is at one clock buffer at the west end of the egress
+  rows, beside `u_stop3`. It is within the 1.8% limit; why that point reads
+  higher than in top-08 was not analysed.
 - The partition's utilization is 69.2% against the 62% it was sized for.
-- The top's hold ECO stage places about 1,100 small cells (1,118 in top-09),
-  close to its cap of 2% of the instances; three trials stopped at the cap
-  (run top-08).
-- Flat margins are thin: func setup +9.3 ps at the D2D outputs and shift
-  hold +4.6 ps at FF (run top-09), and from run to run the tree builder moves
-  single port registers by tens of picoseconds.
+- The top's hold ECO stage places about 1,100 small cells (1,088 in top-12),
+  close to its cap; three trials stopped at the cap (run top-08), and two
+  more whose phase lines were balanced on the wrong wire (trials top-11a and
+  top-11b).
+- Flat margins are thin: func setup +17.5 ps at the D2D outputs and shift
+  hold +8.5 ps at FF at a D2D credit input (run top-11). They hold for this
+  placement: a change of the shift constraints alone placed the top anew and
+  left the D2D outputs at -20.3 ps (trial top-11g), and from run to run the
+  tree builder moves single port registers by tens of picoseconds.
+- The phase lines are wide (0.16 um on M6 and M7). The tree stage times them
+  by a model of their wire (one resistance and capacitance a micron from one
+  extracted section), and the partitions' roots came out 27.6 to 35.6 ps ahead
+  of their groups where 30 ps was aimed at (run top-11). The hold ECO repairs
+  the D2D credit and scan inputs against a 40 ps lead of the partitions, which
+  sign-off, reading the constraints' 25 ps, does not check; flat timing does.
 - Bench weaknesses: the throughput goal (7,600 replies per kcycle) does not
   scale with `LANES`, so the workload run can only meet it at 4; survivors
   that no test at the top reaches are listed in the design review.
