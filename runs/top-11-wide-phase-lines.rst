@@ -205,7 +205,15 @@ flat timing and clocks read the same figures to 0.1 ps. On it:
   (VSS), both at ``clkbuf_4_1_0__16779_``; the figure went to
   ``runs/signoff.csv``.
 
-The whole run on top-12 was not made in this session.
+- ``--only placement,lvs,routing,drc`` (-j 8, 42 min): placement 4 of 4, lvs
+  7 of 7 and routing 6 of 6 pass; DRC is open on the tool row alone, with
+  2,520 M4.W.3 markers as in top-11.
+
+The whole run on top-12 was not made in this session; the checks that no
+partial run covered are lock, size, structure, design, rtl, equiv, bench,
+coverage, gatesim, mutants, grid, crossings, power (functional), ir
+(functional), macros, parasitics, corners, exceptions, clocks, constrained
+and sdc.
 
 Weaknesses
 ----------

@@ -92,7 +92,9 @@ electrical,slack` passes electrical (25 of 25) and slack (72 of 72: setup
 +34.9 ps, hold +6.1 ps), and the shift variant (`-D variant=shift --only
 power,ir --record`) reads 48.7 mW and a drop of 1.17% (VDD) and 0.78%
 (VSS), both at the clock buffer beside `u_stop3` where the functional drop
-peaks. **The whole sign-off run on top-12,
+peaks. `--only placement,lvs,routing,drc` on top-12 passes placement (4 of
+4), lvs (7 of 7) and routing (6 of 6) and leaves DRC open on the tool row
+alone (2,520 M4.W.3 markers, as in top-11). **The whole sign-off run on top-12,
 the layout that the scripts now build, has not been made.** The partition's
 whole run (stop-11) passes every check.
 
@@ -105,8 +107,9 @@ on its tool row.
 Listed with their figures in `signoff/pending`, except where noted.
 
 - The whole sign-off run on the layout that the scripts build (top-12) has
-  not been made; its partial runs pass electrical, slack and the shift
-  variant's power and IR drop (Sign-off above). Not in `signoff/pending`,
+  not been made; its partial runs pass electrical, slack, placement, lvs,
+  routing and the shift variant's power and IR drop, with DRC open on its
+  tool row (Sign-off above). Not in `signoff/pending`,
   since no run of that layout has failed.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
