@@ -52,4 +52,4 @@ top-11e,rri_top,"before daa62f1, trial",detailed route,3.2,0,12.8,34,0,6042.0,,t
 top-11f,rri_top,"before daa62f1, trial",detailed route,9.8,0,12.2,41,0,6059.4,,top-11-wide-phase-lines,"the same at 320 um: test_clk insertion 671.0 ps, flat func setup +17.5 ps, flat shift hold -0.2 ps at FF at one D2D credit register"
 top-11g,rri_top,"before daa62f1, trial",detailed route,-28.7,-1669.1,11.5,34,0,5678.8,,top-11-wide-phase-lines,"top-11f with a 40 ps shift hold lead in the constraints (not kept): placement moved, flat func setup -20.3 ps at the D2D outputs"
 top-11,rri_top,daa62f1,detailed route,9.8,0,12.2,41,0,6059.5,,top-11-wide-phase-lines,"wide phase lines, 40 ps lead in the hold ECO: flat clocks and flat timing pass; test_clk insertion 671.0 ps, flat func setup +17.5 ps, shift hold +8.5 ps at FF; hold buffers 3.89%"
-top-12,rri_top,db9ddff,detailed route,9.8,0,12.2,41,0,6060.0,,top-11-wide-phase-lines,"top-11 with five partition outputs buffered on extracted slew in the hold ECO: sign-off electrical 25 of 25 and slack 72 of 72 (partial run); flat figures as top-11"
+top-12,rri_top,db9ddff,detailed route,9.8,0,12.2,41,0,6060.0,,top-11-wide-phase-lines,"top-11 with five partition outputs buffered on extracted slew in the hold ECO: whole sign-off SIGNOFF OPEN, 28 checks passed, DRC open on its tool row alone (setup +34.9 ps, hold +6.1 ps, 326.2 mW, drop 1.66%); flat figures as top-11"

@@ -17,7 +17,7 @@ rri_stop-func,wire_length_um,1.05518e+06
 rri_stop-shift,power_mw,8.55586
 rri_top-func,bench_egress_replies_per_kcycle,7935
 rri_top-func,bench_overflow_drain_cycles,111
-rri_top-func,cell_area_um2,6059.49
+rri_top-func,cell_area_um2,6060
 rri_top-func,core_area_um2,220618
 rri_top-func,die_area_um2,232016
 rri_top-func,excepted_endpoints,337
@@ -25,7 +25,7 @@ rri_top-func,exceptions,12
 rri_top-func,hold_slack_ns,0.006127
 rri_top-func,max_delays_ns,0.909
 rri_top-func,period_ns,0.909
-rri_top-func,power_mw,326.151
+rri_top-func,power_mw,326.157
 rri_top-func,setup_slack_ns,0.034867
 rri_top-func,synth_cells,21571
 rri_top-func,timed_endpoints,113285

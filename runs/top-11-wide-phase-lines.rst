@@ -209,11 +209,102 @@ flat timing and clocks read the same figures to 0.1 ps. On it:
   7 of 7 and routing 6 of 6 pass; DRC is open on the tool row alone, with
   2,520 M4.W.3 markers as in top-11.
 
-The whole run on top-12 was not made in this session; the checks that no
-partial run covered are lock, size, structure, design, rtl, equiv, bench,
-coverage, gatesim, mutants, grid, crossings, power (functional), ir
-(functional), macros, parasitics, corners, exceptions, clocks, constrained
-and sdc.
+The whole sign-off run on top-12
+--------------------------------
+
+``signoff run signoff/rri_top.toml -j 8 --record`` on this layout (scripts of
+commit db9ddff, signoff 1.6d) took 2 h 40 min, alone on the machine. Its
+check lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  rtl          6 of 6 items passed, 112 s
+    PASS  bench        17 of 17 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 278 s
+    PASS  mutants      2 of 2 items passed, 550 s
+    PASS  placement    4 of 4 items passed, 743 s
+    PASS  crossings    10 of 10 items passed, 1042 s
+    PASS  lvs          7 of 7 items passed, 2217 s
+    PASS  grid         7 of 7 items passed, 2436 s
+    OPEN  drc          3 of 4 items passed, 2686 s
+            fail rule/M4.W.3: 2520 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width' ... [open: tool: ...]
+    PASS  power        4 of 4 items passed, 2755 s
+    PASS  macros       11 of 11 items passed, 3466 s
+    PASS  parasitics   3 of 3 items passed, 3788 s
+    PASS  electrical   25 of 25 items passed, 3790 s
+    PASS  corners      17 of 17 items passed, 3790 s
+    PASS  slack        72 of 72 items passed, 3791 s
+    PASS  ir           2 of 2 items passed, 4149 s
+    PASS  exceptions   3 of 3 items passed, 8039 s
+    PASS  clocks       38 of 38 items passed, 8039 s
+    PASS  constrained  33 of 33 items passed, 8040 s
+    PASS  sdc          40 of 40 items passed, 8051 s
+    PASS  routing      6 of 6 items passed, 8642 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst slack +34.9 ps setup (func, SS, ``u_egress.u_direction0``'s booking
+line to its drain flag) and +6.1 ps hold (FF, shift, as in top-11), 326.2 mW,
+drop 1.66% (VDD, 11.7 mV at ``clkbuf_4_1_0__16779_``) and 1.54% (VSS, 10.8 mV
+at ``u_stop3``'s supply pins). Port skew at ``clk`` reads 19.3 ps against
+45.45 ps at SS. The figures went to ``runs/signoff.csv``; against top-11 only
+the cell area (6,060 um2) and the power (326.157 mW) moved.
+
+The DRC tool row was tried again with signoff 1.6d: 2,520 M4.W.3 markers, in
+the same 485 of 2,425 windows as in top-11, and all 2,520 lie inside one of
+the partitions' 160 register-file macro outlines (none at the top's ten, none
+elsewhere; counted against the placements in both DEFs). No other rule was
+judged broken in the windows drawn; the other windows were not checked.
+
+Together with the shift variant above (power 5 of 5, ir 2 of 2), this is the
+top's sign-off in all four modes at SS, TT and FF with both power variants.
+The verdict is SIGNOFF OPEN, not PASS: the top is not signed off while the
+DRC tool row stands.
+
+The top's worst supply drop
+---------------------------
+
+Read from the voltage files of both variants' ir checks on top-12 (every M1
+pin's voltage). The worst VDD point of both variants, and of shift on VSS, is
+the supply pin of one BUFx12f of the ``clk`` tree, ``clkbuf_4_1_0__16779_`` at
+(629.4, 198.2): the first cell of a row segment that begins at x = 629.37 um,
+east of ``u_stop3`` (east edge 627.26 um, grid halo to 627.80 um). The core's
+M5 straps stand in VDD and VSS pairs every 5.4 um, and the VDD strap nearest
+the row's start, at x = 629.05 um, ends 0.26 um west of the row, so that rail
+has no via there; its first via is at x = 634.45 um, 5 um east. The buffer's
+current runs that far on the 18 nm M1 and M2 followpins:
+
+============================================= ============ ============
+VDD, run top-12                               shift        func
+============================================= ============ ============
+rail at the buffer (x = 629.9 um, y = 198.45) 691.8 mV     688.3 mV
+that rail's gradient, x = 629.9 to 634.1 um   1.5 mV/um    2.0 mV/um
+the rails above and below, at x = 630.0 um    699.4 mV     698.9 mV
+mean drop over the die                        0.42 mV      1.62 mV
+worst drop                                    8.18 mV      11.65 mV
+worst drop off that rail end                  4.46 mV      11.11 mV
+============================================= ============ ============
+
+So the worst point is a rail end, not the mesh. In the functional variant the
+next points are the partitions' supply pin midpoints, where sign-off feeds
+each partition's whole current (``u_stop0`` 1.59%, the others 1.56% to
+1.57%), so the rail end adds 0.07 points; in shift, with 8.6 mW a
+partition, it makes the figure: 1.17%, where the worst point elsewhere
+reads 0.64% (4.46 mV at (755.8, 136.35) in the egress rows), as the whole die
+did in top-08. Whether top-08's tree had no buffer on that row end was not
+checked. A fix, not made: start the rows beside a partition on an M5 strap
+pair, or keep clock buffers off the first 5 um of such rows.
 
 Weaknesses
 ----------
