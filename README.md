@@ -17,21 +17,20 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 variant (SIGNOFF PASS, run stop-11), and its shift variant passes power and IR
 drop. The top routes without a router fault and, in its own checks, meets
 every flat timing and flat clock target, the insertion from `test_clk` now
-included (671.0 ps against 765 ps, run top-11). Its last whole sign-off run
-(top-11) ended on SIGNOFF FAIL: electrical failed on the slew of one
-partition output net (0.3266 ns against 0.32 ns), and DRC is open on a tool
-row. The layout that the scripts now build (top-12) buffers that output, and a
-partial sign-off run on it passes electrical and slack; its whole run is still
-to be made (Sign-off below).
+included (671.0 ps against 765 ps, run top-11). The whole sign-off run on
+the layout that the scripts build (run top-12) ends on SIGNOFF OPEN: 28 checks
+pass, and DRC is open on one row that the sign-off command itself gets wrong
+(a tool row, Open items), so the top is not signed off (Sign-off below).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures are from commit daa62f1 (layout of run top-11; run top-12 of commit
-db9ddff adds five buffers to it and reads the same in flat timing and clocks)
-and, for the partition, from commit f962b72 (run stop-11); each names its
+Figures are from commit db9ddff (run top-12, whose sign-off run is whole;
+flat timing and clocks are those of run top-11, commit daa62f1, whose layout
+top-12 repeats with five more buffers and which reads the same there) and,
+for the partition, from commit f962b72 (run stop-11); each names its
 run record in `runs/` (table in `runs/index.rst`). "Flat" figures time the top with the four
 partition netlists and their parasitics (`make flat-timing flat-clocks`);
 sign-off itself times the top against the partition's Liberty view.
@@ -49,7 +48,7 @@ sign-off itself times the top against the partition's Liberty view.
 | scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, phases low at all 6 mode changes; 3,880 captured bits from macro read data masked | top-11 (`make gatesim-scan`) |
 | memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-11 (`make gatesim-mbist`) |
 | static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional), 0.07% at 8.56 mW (shift) | stop-11 |
-| static IR drop, top share | 1.8% | VDD 1.66%, VSS 1.54% at 326.2 mW (sign-off) | top-11 |
+| static IR drop, top share | 1.8% | VDD 1.66%, VSS 1.54% at 326.2 mW (functional), 1.17% and 0.78% at 48.7 mW (shift); the VDD peak is one rail end (Open items) | top-12 |
 | routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 0 router faults, 41 global-route edges over at the overflow macros, cleared by the detailed router | stop-11, top-11 |
 | equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-11 |
 | throughput | 7,600 replies per kcycle | 7,935 | bench run test=workload |
@@ -63,71 +62,59 @@ sign-off itself times the top against the partition's Liberty view.
 
 ## Sign-off
 
-A whole `signoff run signoff/rri_top.toml -j 6 --record` on the layout of run
-top-11 (commit daa62f1) ended on
+The whole `signoff run signoff/rri_top.toml -j 8 --record` on the layout of
+run top-12 (commit db9ddff, signoff 1.6d, 2 h 40 min) ended on
 
-    SIGNOFF FAIL rri_top-func (not signed off): 27 passed; failed: electrical;
-    open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not
+    applicable: frozen, antenna, rebuilt, faults, record
 
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass |
-| placement, lvs, power, grid, parasitics, slack (72 of 72), corners | pass |
-| electrical | **fail** on 2 pins of one net: slew 0.3266 ns at `rebuffer5072/A` and 0.3258 ns at `u_stop3/ring_out_data[133]`, against 0.32 ns at SS |
+| placement, crossings, lvs (7 of 7), grid, power, macros, parasitics | pass |
+| electrical (25 of 25), corners (17 of 17), slack (72 of 72) | pass: setup +34.9 ps (SS), hold +6.1 ps (FF, shift, into the first stage of the settings handshake's request synchronizer) |
 | ir | pass: VDD 1.66%, VSS 1.54% at 326.2 mW (limit 1.8%) |
-| drc | open: M4.W.3 inside the partitions' register-file macros, a tool row (Open items) |
-| macros, crossings, exceptions, clocks, sdc, constrained (33 of 33) | pass |
-| routing (6 of 6), levels, goals | pass |
-| record | not applicable: the run wrote the top's figures to `runs/signoff.csv`, which later runs are compared with |
+| drc | open: M4.W.3, 2,520 markers, every one inside the partitions' register-file macros, a tool row (Open items) |
+| exceptions, clocks (38 of 38), constrained (33 of 33), sdc (40 of 40), routing (6 of 6), levels, goals | pass |
+| record | not applicable: the run wrote the top's figures to `runs/signoff.csv` |
 
-Worst slack over the four modes is +34.9 ps setup (SS) and +6.1 ps hold
-(FF, in shift, into the first stage of the settings handshake's request
-synchronizer). The run took 2 h 43 min. The slew miss is a partition output
-that drives a long top wire to a repair buffer; the partition's output
-driver is fixed, and the layout stages had judged slew on estimated wires. Run top-12 (commit db9ddff) adds to
-the hold ECO stage a buffer beside each partition output whose extracted slew
-reaches 95% of the limit (5 outputs); the layout is otherwise that of top-11,
-and flat timing and clocks read the same. On top-12, `signoff run ... --only
-electrical,slack` passes electrical (25 of 25) and slack (72 of 72: setup
-+34.9 ps, hold +6.1 ps), and the shift variant (`-D variant=shift --only
-power,ir --record`) reads 48.7 mW and a drop of 1.17% (VDD) and 0.78%
-(VSS), both at the clock buffer beside `u_stop3` where the functional drop
-peaks. `--only placement,lvs,routing,drc` on top-12 passes placement (4 of
-4), lvs (7 of 7) and routing (6 of 6) and leaves DRC open on the tool row
-alone (2,520 M4.W.3 markers, as in top-11). **The whole sign-off run on top-12,
-the layout that the scripts now build, has not been made.** The partition's
-whole run (stop-11) passes every check.
+The shift variant on the same layout (`-D variant=shift --only power,ir
+--record`) passes power and IR drop: 48.7 mW, 1.17% (VDD) and 0.78% (VSS).
+The partition's whole run (stop-11) ends on SIGNOFF PASS, and its shift
+variant passes power and IR drop. The run records in `runs/` are "rri_top 11:
+wide phase lines" (top-11, which failed electrical on one partition output's
+slew, and top-12, which buffers it; section "The whole sign-off run on
+top-12") and "rri_stop 11: the frozen RTL, an ECO stage for hold, and sign-off" (stop-11).
 
-The top is not signed off: its last whole run failed electrical, the
-layout that fixes it has had only the partial runs above, and DRC stays open
-on its tool row.
+The top is not signed off: its verdict is OPEN, not PASS, while the DRC tool
+row stands.
 
 ## Open items
 
 Listed with their figures in `signoff/pending`, except where noted.
 
-- The whole sign-off run on the layout that the scripts build (top-12) has
-  not been made; its partial runs pass electrical, slack, placement, lvs,
-  routing and the shift variant's power and IR drop, with DRC open on its
-  tool row (Sign-off above). Not in `signoff/pending`,
-  since no run of that layout has failed.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
   those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,520
-  markers in run top-11, every one inside a partition macro's outline). The
-  partition's own DRC, which draws them, passes (run stop-11). This is a tool
-  row, tried again with sign-off 1.6d in run top-11; that partition run is the
-  stand-in. No other rule is judged broken in the 485 of 2,425 windows that
-  the deck drew, which include stretches of the wide phase lines.
+  markers in runs top-11 and top-12, every one inside a partition macro's
+  outline). The partition's own DRC, which draws them, passes (run stop-11).
+  This is a tool row, tried again with sign-off 1.6d in run top-12; that
+  partition run is the stand-in. No other rule is judged broken in the 485 of
+  2,425 windows that the deck drew, which include stretches of the wide phase
+  lines.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry from the top's registers into each
   partition. Flat timing in shift does: hold at every scan input (SI) of the
   partitions' registers is +10.8 ps at FF or more (run top-11).
-- The top's worst VDD drop (1.66% at 326.2 mW in run top-11, 1.63% in top-09,
-  against 0.64% in top-08) is at one clock buffer at the west end of the egress
-  rows, beside `u_stop3`. It is within the 1.8% limit; why that point reads
-  higher than in top-08 was not analysed.
+- The top's worst VDD drop (1.66% functional, 1.17% shift, run top-12) is at
+  one rail end, not in the mesh: a BUFx12f of the `clk` tree is the first cell
+  of a row that starts beside `u_stop3`, and the M5 strap nearest the row's
+  start ends 0.26 um short of it, so the buffer's current runs 5 um on the
+  18 nm followpins to the first via. Off that rail end the drop is 1.59%
+  (functional, at the partitions' supply pins) and 0.64% (shift). Within the
+  1.8% limit; the fix (rows beside a partition starting on a strap pair) is
+  not made. Not in `signoff/pending`, since nothing failed.
 - The partition's utilization is 69.2% against the 62% it was sized for.
 - The top's hold ECO stage places about 1,100 small cells (1,088 in top-12),
   close to its cap; three trials stopped at the cap (run top-08), and two
