@@ -26,3 +26,8 @@ name = ["clk", "rr_clk"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
 modes = ["shift"]
+
+# Outline at RTL freeze: 1.5:1 at 62% utilization of the frozen netlist's cells and macros.
+[[goal]]
+figure = "die_area_um2"
+max = 32400

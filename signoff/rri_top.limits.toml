@@ -67,3 +67,8 @@ modes = ["func", "shift", "capture", "bist"]
 [[goal]]
 figure = "bench_egress_replies_per_kcycle"
 min = 7600
+
+# Outline at RTL freeze: about 4:1 around the four partitions in a row.
+[[goal]]
+figure = "die_area_um2"
+max = 232100
