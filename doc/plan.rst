@@ -448,9 +448,14 @@ stop-07) follows the data:
   channel, kept from repair, so each crosses the columns once.
 
 The grid has M6 pairs (0.16 um) every 5.4 um and M5 straps of 0.216 um, sized
-from the drop measured in sign-off. The layout grows from the synthesized
-cells by the tree, repair and hold buffers, so the finished partition stands
-at 69.2% utilization against the 62% it was sized for (run stop-11).
+from the drop measured in sign-off.
+
+Utilization is the floorplan's figure: the synthesized netlist's cells, each
+flop counted as its scan twin, and the macros over the core. The floorplan
+check holds it between 61% and 63%, and it reads 62.5% on the frozen netlist
+(44,036 cells). The taps and the tree, port, repair and hold buffers then raise
+the density of the finished partition to 69.2% (run stop-11), which the check
+reports beside it without a limit.
 
 Top
 ~~~

@@ -174,3 +174,7 @@ check-layout-cases: $(call mended_only,$(call case_libs,SS) $(call case_libs,FF)
 	  $(LAYOUT_CASE_DIR)/scan_top_case.def
 	$(call scan_sessions,$(LAYOUT_CASE_DIR)/scan_top,$(BUILD)/rri_stop/$(CHECK_STAGE_rri_stop).def,$(LAYOUT_CASE_DIR)/scan_top_case.def,/dev/null)
 	$(call expect_failure,$(LAYOUT_CASE_DIR)/scan_top/top.log,$(LAYOUT_CASES)/scan_top_case.expected)
+	@DEF_FILE=$(BUILD)/rri_stop/$(CHECK_STAGE_rri_stop).def STAGE=$(CHECK_STAGE_rri_stop) NETLIST=$(LAYOUT_CASES)/floorplan_case.v \
+	$(OPENROAD_CMD) scripts/check_floorplan.tcl > $(LAYOUT_CASE_DIR)/floorplan.log 2>&1 \
+	  && echo 0 > $(LAYOUT_CASE_DIR)/floorplan.status || echo $$? > $(LAYOUT_CASE_DIR)/floorplan.status
+	$(call expect_failure,$(LAYOUT_CASE_DIR)/floorplan.log,$(LAYOUT_CASES)/floorplan_case.expected)

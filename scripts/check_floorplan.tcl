@@ -21,8 +21,8 @@ proc verdict {name ok detail} {
 # TARGETS
 set target_aspect 1.5
 set aspect_tolerance 0.01
-set utilization_low 0.60
-set utilization_high 0.70
+set utilization_low 0.61
+set utilization_high 0.63
 set minimum_row 14.0
 set minimum_band 8.0
 set twin_gap 0.1
@@ -46,10 +46,29 @@ verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $tar
         [um [expr {$die_uy - $die_ly}]] $aspect $target_aspect]
 
 # UTILIZATION
-# The outline is sized at 62% for the netlist after the scan swap; port buffers,
-# tie buffers, the clock tree and repair then add a few points. Filler cells
-# do not count.
+# The outline is sized at 62% for the synthesized netlist with each flop's scan
+# twin and the macros, so the verdict reads that netlist. The density of the
+# layout, which taps and the clock tree, port, repair and hold buffers raise,
+# is reported beside it. Filler cells do not count.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set netlist_area 0.0
+set netlist_cells 0
+set channel [open $::env(NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\(} $line -> master_name]} continue
+    regsub {^DFFHQN(x[0-9]+_ASAP7_75t_)} $master_name {SDFH\1} master_name
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} continue
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr netlist_cells
+}
+close $channel
+if {!$netlist_cells} { error "no cell of the libraries found in $::env(NETLIST)" }
+set utilization [expr {$netlist_area / $core_area}]
+verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+    [format "%.1f%% of the core (%d cells of the synthesized netlist with their scan twins, and its macros), range %.0f%% to %.0f%%" \
+        [expr {100 * $utilization}] $netlist_cells [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -58,10 +77,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }
-set utilization [expr {$cell_area / $core_area}]
-verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-    [format "%.1f%% of the core (cells, taps and macros), range %.0f%% to %.0f%%" \
-        [expr {100 * $utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+puts [format "NOTE density: %.1f%% of the core in stage %s (cells, taps, buffers and macros), reported only" \
+    [expr {100 * $cell_area / $core_area}] $::env(STAGE)]
 
 # PINS
 set ring_low {}

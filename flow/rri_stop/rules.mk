@@ -147,8 +147,8 @@ $(STOP_BUILD)/rri_stop_small.png: $(STOP_BUILD)/rri_stop.png
 	convert $< -resize 50% -colors 64 $@
 
 STOP_CHECK_STAGE ?= final
-check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb
-	DEF_FILE=$(STOP_BUILD)/$(STOP_CHECK_STAGE).def STAGE=$(STOP_CHECK_STAGE) \
+check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb $(STOP_BUILD)/synth.v
+	DEF_FILE=$(STOP_BUILD)/$(STOP_CHECK_STAGE).def STAGE=$(STOP_CHECK_STAGE) NETLIST=$(STOP_BUILD)/synth.v \
 	$(OPENROAD_CMD) scripts/check_floorplan.tcl
 
 # SIGN-OFF
