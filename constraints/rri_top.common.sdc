@@ -78,16 +78,18 @@ foreach clock [lsort -unique [concat $stop_clocks $d2d_clocks $ring_in_clock $ri
     set outside($clock) [at_mean_arrival $clock]
 }
 
-# In shift the partitions' roots lead the top's by about 30 ps and hold 85% of
-# each phase's registers. Where the partitions stand as blocks, the mean arrival
-# counts the top's registers alone, so the D2D credit and scan inputs, which
-# feed the top's own registers, hold from 25 ps earlier. That covers the whole
-# chip's mean that flat timing takes for leads up to about 30 ps. The layout's
-# hold ECO stage, which repairs on extracted wires, sets ::shift_hold_lead to
-# keep more in hand.
+# In shift each partition's registers lead those of its top group, so that its
+# slice inputs, timed from the group's mean, keep their hold. The lead is held
+# to shift_lead_bound: the tree stage keeps it under 25 ps by its own estimate,
+# which has read up to 47 ps short of the routed layout, and flat clock checks
+# measure it there. Where the partitions
+# stand as blocks, the mean arrival counts the top's registers alone, and the
+# D2D credit and scan inputs, which feed the top's own registers, hold from the
+# whole bound earlier. That covers the chip's mean that flat timing takes,
+# which moves by the partitions' share of the registers times their lead.
+set shift_lead_bound 40
 set partitions_as_blocks [expr {![get_property [get_cells u_stop0] is_hierarchical]}]
-set hold_lead [expr {[info exists ::shift_hold_lead] ? $::shift_hold_lead : 25}]
-set hold_lead [expr {$sdc_mode eq "shift" && $partitions_as_blocks ? $hold_lead : 0}]
+set hold_lead [expr {$sdc_mode eq "shift" && $partitions_as_blocks ? $shift_lead_bound : 0}]
 
 # SLICE PORTS
 foreach stop {0 1 2 3} {

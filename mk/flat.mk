@@ -25,6 +25,9 @@ FLAT_SKEW_PS ?= 120
 FLAT_SHIFT_INSERTION_PS ?= 765
 FLAT_BALANCE_PS ?= 30
 FLAT_TREE_BALANCE_PS ?= 50
+# The partitions' lead over their top groups in shift is held to the bound
+# that the constraints state.
+FLAT_SHIFT_LEAD_PS ?= $(shell sed -n 's/^set shift_lead_bound \([0-9.]*\)$$/\1/p' $(FLAT_SDC_DIR)/rri_top.common.sdc)
 FLAT_SLEW_CORNERS ?= SS TT FF
 
 # Sessions run one at a time, each with one corner loaded. The router's timer
@@ -76,6 +79,7 @@ $(FLAT_DIR)/$(5).items: $(FLAT_INPUTS) $(FLAT_SDC_FILES) scripts/$(1).tcl script
 	@$(FLAT_ENV) MODE=$(2) CORNER=$(3) CHECKS="$(4)" SDC_FILE=$(FLAT_SDC_$(2)) LIB_FILES="$($(3)_LIB_FILES)" \
 	INSERTION_PS=$(FLAT_INSERTION_PS) SKEW_PS=$(FLAT_SKEW_PS) BALANCE_PS=$(FLAT_BALANCE_PS) \
 	SHIFT_INSERTION_PS=$(FLAT_SHIFT_INSERTION_PS) TREE_BALANCE_PS=$(FLAT_TREE_BALANCE_PS) \
+	SHIFT_LEAD_PS=$(FLAT_SHIFT_LEAD_PS) \
 	REPORT=$(FLAT_DIR)/$(5).rpt ITEMS=$$@ \
 	$$(FLAT_TIMER_CMD) scripts/$(1).tcl > $(FLAT_DIR)/logs/$(5).log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/logs/$(5).log; exit 1; }
@@ -137,5 +141,7 @@ $(eval $(call flat_case,unrouted,flat-timing,fails,No rule to make target .*$(FL
   FLAT_MODES=func FLAT_STOP_BUILD=$(FLAT_CASES)/unrouted))
 $(eval $(call flat_case,insertion_limit,flat-clocks,fails,^fail: flat_clocks/insertion/func/SS .* against <= 100.* no open item lists it,\
   FLAT_MODES=func FLAT_INSERTION_PS=100 FLAT_PENDING=$(FLAT_CASES)/pending_none))
+$(eval $(call flat_case,shift_lead,flat-clocks,fails,^fail: flat_clocks/lead/shift/SS/u_stop0 .* against <= -100.* no open item lists it,\
+  FLAT_MODES=shift FLAT_SHIFT_LEAD_PS=-100 FLAT_PENDING=$(FLAT_CASES)/pending_none))
 $(eval $(call flat_case,clock_slew,flat-clocks,fails,^fail: flat_clocks/slew/func/SS .* no open item lists it,\
   FLAT_MODES=func FLAT_SLEW_CORNERS=SS FLAT_SDC_func=$(FLAT_CASES)/clock_slew.sdc FLAT_PENDING=$(FLAT_CASES)/pending_none))

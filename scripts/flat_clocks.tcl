@@ -138,7 +138,8 @@ puts $report "own edge time. Sinks are every clock pin of a flop, latch or regis
 puts $report ""
 set limit_ps [dict create]
 foreach {key variable} {insertion INSERTION_PS skew SKEW_PS balance BALANCE_PS
-                        shift_insertion SHIFT_INSERTION_PS tree_balance TREE_BALANCE_PS} {
+                        shift_insertion SHIFT_INSERTION_PS tree_balance TREE_BALANCE_PS
+                        shift_lead SHIFT_LEAD_PS} {
     if {[info exists ::env($variable)]} { dict set limit_ps $key $::env($variable) }
 }
 
@@ -216,6 +217,36 @@ if {"shift" in $::env(CHECKS)} {
             [lindex $counts 1] [lindex $means 1] $difference]
     }
     puts $report "limit [dict get $limit_ps tree_balance] ps either way"
+    puts $report ""
+
+    # PARTITION LEAD IN SHIFT
+    # The constraints time the D2D credit and scan inputs from the top's own
+    # registers, held back by the bound on this lead.
+    set phase_flops [dict create]
+    foreach entry $latencies {
+        set pin [lindex $entry 0]
+        if {[is_macro_pin $pin]} continue
+        set group rri_top
+        foreach stop $stops {
+            if {[string match $stop/* [get_full_name $pin]]} { set group $stop }
+        }
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        dict lappend phase_flops $clock/$group $entry
+    }
+    if {![string is double -strict [dict get $limit_ps shift_lead]]} { error "no bound is set on the partitions' lead in shift" }
+    puts $report "PARTITION LEAD IN SHIFT"
+    puts $report [format "%-8s %-11s %9s %9s %9s" partition clock "top ps" "stop ps" "lead ps"]
+    foreach stop $stops phase {0 1 2 3} {
+        foreach group [list rri_top $stop] {
+            if {![dict exists $phase_flops shift_clk$phase/$group]} { error "no $group register on shift_clk$phase" }
+        }
+        set top_mean [mean [dict get $phase_flops shift_clk$phase/rri_top]]
+        set stop_mean [mean [dict get $phase_flops shift_clk$phase/$stop]]
+        set lead [expr {$top_mean - $stop_mean}]
+        record flat_clocks/lead/$mode/$corner/$stop $lead ps <= [dict get $limit_ps shift_lead]
+        puts $report [format "%-8s %-11s %9.1f %9.1f %9.1f" $stop shift_clk$phase $top_mean $stop_mean $lead]
+    }
+    puts $report "limit [dict get $limit_ps shift_lead] ps"
     puts $report ""
 }
 

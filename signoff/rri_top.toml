@@ -1,4 +1,5 @@
-include = ["signoff/rri_top.limits.toml", "signoff/rri_top-$variant.toml", "build/rri_top/power_sources.toml"]
+include = ["signoff/rri_top.limits.toml", "signoff/rri_top-$variant.toml", "build/rri_top/power_sources.toml",
+  "build/rri_top/partition_power-$variant.toml"]
 name = "rri_top-$variant"
 design = "design.json"
 

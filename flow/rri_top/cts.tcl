@@ -312,10 +312,12 @@ proc root_arrivals {} {
 # within half a delay buffer of the root that was latest. The tree behind each
 # mux stays as short as it was built, and shift gets delays of its own (SHIFT
 # PHASES).
-# The top's clk groups aim 10 ps ahead of the partitions. Flat timing of the
-# routed top read its flops 10 ps later than this estimate did (run top-07),
-# with the latest at 649.7 ps against the 650 ps insertion limit.
-set group_lead 10.0
+# The top's clk groups aim at the partitions' arrival. Aimed 10 ps ahead, as
+# for the D2D word registers when they stood far from their pins (runs top-07
+# to top-12), group 0 came out 19 ps ahead once rounded, and the hold buffers
+# that this cost on the slice inputs took flat setup at the partitions' input
+# clock gates to -2.0 ps (trial top-13d).
+set group_lead 0.0
 proc balance_lead {mux} { expr {[regexp {^u_clock_mux_group\d$} $mux] ? $::group_lead : 0.0} }
 
 foreach clock {clk rr_clk} {
@@ -608,22 +610,25 @@ proc shift_arrival {mux} {
     expr {[clock_arrival $shift_pin shift_clk$phase shift_slow] + $behind}
 }
 
-# The latest root of a phase sets its target, and a partition's roots stop 30
-# ps short of it. A partition's 640 slice inputs are timed from its group's
-# mean arrival in shift, over clock paths that part at the phase gate, about
-# 450 ps before the registers, and the 5% derates on those paths would
-# otherwise cost two hold buffers a bit. Where the partition is the latest
+# The latest root of a phase sets its target, and each partition's roots lead
+# it. A partition's 640 slice inputs are timed from its group's mean arrival in
+# shift, over clock paths that part at the phase gate, about 450 ps before the
+# registers, and the 5% derates on those paths would otherwise cost two hold
+# buffers a bit. The D2D credit and scan inputs pay for the lead instead, and
+# the constraints hold them from its bound of 40 ps. A partition's line gets
+# another BUFx4 (about 25 ps) while it leads by more than 25 ps, so by this
+# estimate the lead lands between 0 and 25 ps. The estimate has read 25 and 47
+# ps short of flat timing on the routed layout (trials top-13i and top-13l),
+# where flat clock checks hold the lead to the bound. Where the partition is the latest
 # root, as P3 is, its group is not delayed past it, because that would take
 # the group over the 765 ps insertion limit.
-set stop_lead 30.0
-proc shift_lead {mux} { expr {[string match u_clock_mux_stop* $mux] ? $::stop_lead : 0.0} }
+set stop_lead_limit 25.0
 
 # Each line is balanced as a whole, timed at its first mux, so that a
 # partition's clk and rr_clk roots keep the same delay. A group's line is
-# rounded to the nearest delay buffer. A partition's line gets one only while
-# it is 20 ps or more early, because its latest flops stand about 35 ps after
-# its mean and come closest to the 765 ps insertion limit.
+# rounded to the nearest BUFx4.
 set shift_delays {}
+set stop_leads {}
 foreach phase {0 1 2 3} {
     set lines [lmap {line entry} $shift_lines { expr {[lindex $entry 0] == $phase ? $line : [continue]} }]
     set times [lmap line $lines { shift_arrival [lindex [dict get $shift_lines $line] 1 0] }]
@@ -634,8 +639,11 @@ foreach phase {0 1 2 3} {
         set added 0
         foreach line $lines time $times {
             set muxes [lindex [dict get $shift_lines $line] 1]
-            set step [expr {[string match u_clock_mux_stop* $line] ? 20.0 : 13.0}]
-            if {$target - [shift_lead [lindex $muxes 0]] - $time < $step} continue
+            if {[string match u_clock_mux_stop* $line]} {
+                if {$target - $time <= $stop_lead_limit} continue
+            } elseif {$target - $time < 13.0} {
+                continue
+            }
             set end_net [lindex [dict get $shift_ends [lindex $muxes 0]] 1]
             set next [delay_line_end $end_net [lindex $muxes 0] ${line}_shift_delay_$round]
             foreach mux $muxes { dict set shift_ends $mux [list $phase $next] }
@@ -646,6 +654,10 @@ foreach phase {0 1 2 3} {
         detailed_placement
         estimate_lines
         set times [lmap line $lines { shift_arrival [lindex [dict get $shift_lines $line] 1 0] }]
+    }
+    set group_time [lindex $times [lsearch -exact $lines u_clock_mux_group$phase]]
+    foreach line $lines time $times {
+        if {[string match u_clock_mux_stop* $line]} { dict set stop_leads $line [expr {$group_time - $time}] }
     }
 }
 set sram_cells [concat [lmap entry $sram_buffers { [lindex $entry 0] getName }] $sram_taps $sram_delays]
@@ -680,6 +692,9 @@ set summary [open $report_dir/6_cts_summary.txt a]
 foreach entry $sram_buffers {
     set inst [lindex $entry 1]
     puts $summary [format "%-40s rclk %6.1f ps, target %6.1f ps" [$inst getName] [macro_arrival $inst] [dict get $sram_targets [$inst getName]]]
+}
+dict for {line lead} $stop_leads {
+    puts $summary [format "%-40s shift lead over its group %6.1f ps, at most %.1f ps" $line $lead $stop_lead_limit]
 }
 close $summary
 stage_report 6_cts

@@ -4,11 +4,6 @@ source flow/rri_top/lines.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 set ::clock_tree_built 1
-# On the wide phase lines the partitions' roots led the top's by up to 36 ps
-# in shift (trial top-11f), which put flat hold at a D2D credit input 0.2 ps
-# under the limit after this stage had repaired it against the constraints'
-# 25 ps lead. Here the D2D credit and scan inputs hold from 40 ps earlier.
-set ::shift_hold_lead 40
 define_scenes
 
 # EXTRACTED TIMING
@@ -22,8 +17,7 @@ stage_report 7_eco_before
 
 # HOLD REPAIR
 # Every placed cell is locked while the new buffers are legalized, so no other
-# wire loses its pins. With buffers alone, 632 went in for 33 endpoints without
-# reaching the margin, so the delay cells are allowed here, as in the partition.
+# wire loses its pins.
 set existing [dict create]
 set locked {}
 foreach inst [$block getInsts] {
@@ -72,8 +66,14 @@ foreach fix $slew_fixes {
 }
 puts "slew: [llength $slew_fixes] partition outputs buffered"
 
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+# Only the ends that miss the 4 ps margin are repaired. Padding the ends that
+# met it as well took the buffer cap of 2% for 13 to 33 missing ends, most of
+# the padding on scan links at the fast corner of shift (run top-12, trials
+# top-13a and top-13b). The repair uses buffers, not the delay cells: an
+# HB1xp67 gives about 49 ps at SS where a slice input into a partition's clock
+# gate needed under 10 ps at FF, and flat setup there read -3.4 ps (trial
+# top-13k).
+repair_hold_misses 4 2
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

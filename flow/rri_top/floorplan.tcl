@@ -167,6 +167,34 @@ dict for {direction macros} $queues {
 # edges. The channels between partitions hold no rows, since rows shorter than
 # 14 um get no taps; they carry only the straight ring wires.
 cut_rows -halo_width_x 0.54 -halo_width_y 1.08 -row_min_width 14.0
+
+# Every row then starts and ends on an M5 strap pair, so that no cell draws
+# its current along the 18 nm cell rails to a via further away. A row that
+# began 0.26 um past a pair beside u_stop3 left a clock buffer 5 um from its
+# first VDD via, the worst drop point of the top (run top-12). The pair's
+# straps stand 0.3 and 0.492 um past each 5.4 um step from the core edge,
+# 0.12 um wide, so a row starts 4 sites before the step and ends 11 after it.
+set core_x [[$block getCoreArea] xMin]
+set pair_step [dbu $strap_pitch]
+set row_start [dbu 0.216]
+set row_end [dbu 0.594]
+set trimmed_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set start [expr {$core_x + $row_start + $pair_step * int(ceil(double([$box xMin] - $core_x - $row_start) / $pair_step))}]
+    set end [expr {$core_x + $row_end + $pair_step * int(floor(double([$box xMax] - $core_x - $row_end) / $pair_step))}]
+    if {$start == [$box xMin] && $end == [$box xMax]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    incr trimmed_rows
+    if {$end - $start < [dbu 14.0]} continue
+    odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL [expr {($end - $start) / $site_width}] $site_width
+}
+puts "row ends: $trimmed_rows rows moved onto strap pairs"
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R

@@ -87,6 +87,58 @@ foreach name $generator_cells {
 }
 puts "shift-clock generator: $index cells held at x [format %.2f [um $generator_x]] um, y [format %.2f [um $generator_y]] um"
 
+# D2D OUTPUT REGISTERS
+# The 2,312 registers that drive the D2D outputs, each through its inverter,
+# are held beside their pins at the east edge, in the row of the pin, packed
+# west from the row's end. Left to global placement they stood up to 140 um
+# from their pins behind three repeaters, and a placement moved by a change of
+# the shift constraints took the D2D outputs from +17.5 to -20.3 ps of setup
+# (trial top-11g). The wire that they need runs on their inputs instead, which
+# have the whole clock period.
+proc driving_register {net} {
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} { return $driver }
+        if {![regexp {^(INV|BUF)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $row_ends [$box yMin]] || [$box xMax] > [lindex [dict get $row_ends [$box yMin]] 0]} {
+        dict set row_ends [$box yMin] [list [$box xMax] [$row getOrient]]
+    }
+}
+set row_ys [lsort -integer [dict keys $row_ends]]
+set port_registers 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![regexp {^d2d\d_(valid|data)\[} [$bterm getName]]} continue
+    set register [driving_register [$bterm getNet]]
+    if {$register eq ""} { error "no register drives [$bterm getName] through its inverter" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2 - $row_height / 2}]
+    set y [lindex $row_ys 0]
+    foreach row_y $row_ys {
+        if {abs($row_y - $pin_y) < abs($y - $pin_y)} { set y $row_y }
+    }
+    lassign [dict get $row_ends $y] x orient
+    set x [expr {$x - [dbu 0.5] - [[$register getMaster] getWidth]}]
+    $register setOrient $orient
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    dict set row_ends $y [list $x $orient]
+    lappend held $register
+    incr port_registers
+}
+puts "D2D outputs: $port_registers registers held beside their pins"
+
 # GLOBAL PLACEMENT
 # The top is mostly empty rows, so the density target only decides how tightly
 # each unit gathers around its partition pins, macros and ports.

@@ -7,9 +7,12 @@ set ::clock_tree_built 1
 define_scenes
 set report_dir $::env(REPORT_DIR)
 
-# The global router's count of congested edges, from its report.
+# The global router's count of congested edges, from its report. The router
+# writes the report only where edges are over, so the file of an earlier run is
+# removed before each route; no file then means no congested edge.
 proc congested_edges {file} {
     set count 0
+    if {![file exists $file]} { return 0 }
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {[string match "violation type*" $line]} { incr count }
@@ -41,13 +44,18 @@ foreach inst [$block getInsts] {
 puts "pin edge blockages: [llength $pin_edge_blockages] on M5"
 
 # GLOBAL ROUTE
-# The top is mostly empty. Its one dense spot is over the overflow macros, where
-# the D2D buses cross on M6 alone, so every layer keeps a reserve of 10%.
+# The top is mostly empty. Its one dense spot is around the overflow macros,
+# where the D2D buses cross between the macro rows on M2, M4 and M6 and over
+# the macros on M6 alone, so every layer keeps a reserve of 10%. The grid stage
+# keeps its stacks from M5 to M8 off the macros for them. Placements differ in
+# whether one or two edges stay over that reserve, each with free tracks, in
+# the corridor between the macro rows or at a macro's pin edge (trials top-13h
+# and top-13j); the detailed router has cleared every such edge.
 # The wide phase lines keep to M6 and M7 (LINES).
 keep_lines_on_wide_layers
-
 set_global_routing_layer_adjustment M2-M7 0.1
 set congestion $report_dir/7_route_congestion.rpt
+file delete -force $congestion
 global_route -congestion_report_file $congestion
 
 # REPAIR ON GLOBAL ROUTES
@@ -59,6 +67,7 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
+file delete -force $congestion
 global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
 set overflow [congested_edges $congestion]

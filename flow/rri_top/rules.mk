@@ -132,7 +132,18 @@ $(TOP_BUILD)/fakeregfile_128x64.lib: $(MACRO_LIB_FILES) $(TOP_FLOW)/liberty_with
 	@mkdir -p $(@D)
 	python3 $(TOP_FLOW)/liberty_without_power.py $< $@
 
-signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib
+# Each variant counts the partitions with the power of the partition's run of
+# the same variant, so the partition's shift run must come first.
+$(TOP_BUILD)/partition_power-shift.toml: $(BUILD)/signoff/rri_stop-shift/report.json $(TOP_FLOW)/partition_power.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/partition_power.py shift $@ $<
+
+$(TOP_BUILD)/partition_power-func.toml: $(TOP_FLOW)/partition_power.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/partition_power.py func $@
+
+signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib \
+		$(TOP_BUILD)/partition_power-func.toml $(TOP_BUILD)/partition_power-shift.toml
 	status=0; \
 	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_THREADS) || status=1; \
 	$(SIGNOFF_RUN) signoff/rri_top.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/rri_top-shift \

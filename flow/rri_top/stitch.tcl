@@ -55,6 +55,22 @@ proc flop_phase {flop} {
     return -1
 }
 
+# Whether a flop's clock comes from an rr_clk root: up its clock through
+# buffers and clock gates to the first cell of a clock mux.
+proc on_rr_clk_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set cell [source_cell $net]
+        if {$cell eq ""} { return 0 }
+        if {[regexp {^u_clock_mux_(\w+)\.} [$cell getName] -> root]} { return [string match *rr_clk $root] }
+        set next [$cell findITerm CLK]
+        if {$next eq "NULL"} { set next [$cell findITerm A] }
+        if {$next eq "NULL"} { return 0 }
+        set net [$next getNet]
+    }
+    return 0
+}
+
 set groups {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -66,6 +82,11 @@ foreach inst [$block getInsts] {
 # Each group is ordered in columns of 20 um, up one column and down the next,
 # and cut into eight chains of equal length. A chain never ends on the first
 # stage of a synchronizer, since that stage would then drive the partition.
+# Group 3's flops on the rr_clk root come after all those on the clk root, as
+# in the partition. The rr_clk root reaches its phase through a chain of delay
+# buffers, which shrinks more at the fast corner than the clk root's wires and
+# tree do, so a link from an rr_clk flop to a clk flop lost up to 35 ps of hold
+# after routing (trial top-13a); a link the other way gains it.
 set stops [stop_instances]
 set column 20.0
 set chain_report {}
@@ -76,9 +97,10 @@ foreach phase {0 1 2 3} {
         lassign [$flop getLocation] x y
         set band [expr {int([um $x] / $column)}]
         set height [expr {$band % 2 ? -$y : $y}]
-        lappend keyed [list $band $height $flop]
+        lappend keyed [list [on_rr_clk_root $flop] $band $height $flop]
     }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }]
+    set rr_clk_flops [llength [lsearch -all -index 0 $keyed 1]]
 
     set stop [lindex $stops $phase]
     set count [llength $ordered]
@@ -117,7 +139,7 @@ foreach phase {0 1 2 3} {
         $stop_input connect $previous
         lappend chain_report [format "chain %2d: %4d top flops, then %s" [expr {8 * $phase + $chain}] [llength $segment] [$stop getName]]
     }
-    puts [format "phase %d: %d top scan flops" $phase $count]
+    puts [format "phase %d: %d top scan flops, %d of them on an rr_clk root, last" $phase $count $rr_clk_flops]
 }
 set report [open $::env(REPORT_DIR)/scan_chains.txt w]
 puts $report [join $chain_report \n]
