@@ -33,38 +33,40 @@ global_route -start_incremental
 # SLEW ON EXTRACTED WIRES
 # The repairs before routing judge slew on estimated wires. In the whole
 # sign-off of run top-11 one partition output, u_stop3/ring_out_data[133],
-# drove 0.326 ns of slew at SS into a repair buffer, where the cells' Liberty
-# allows 0.32 ns. A partition's output driver is fixed, so each net that a
-# partition drives and whose extracted slew at a load reaches 95% of that limit
-# gets a BUFx4 beside the partition pin, which then drives the wire. The
+# drove 0.326 ns of slew at SS into a repair buffer, and in that of run top-13
+# a repair buffer of the scan_en tree drove 0.337 ns into the next, where the
+# cells' Liberty allows 0.32 ns. That net read under 95% of the limit on this
+# stage's extraction, so each signal net whose extracted slew at a load reaches
+# 85% of it gets a BUFx4 beside its driver, which then drives the wire. The
 # buffers are legalized and routed with the hold buffers below.
 set slew_buffer [get_lib_cells BUFx4_ASAP7_75t_R]
 set slew_fixes {}
 set slew_limit 320.0
-foreach stop [stop_instances] {
-    foreach iterm [$stop getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set worst 0.0
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            if {$pin eq ""} continue
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            set worst [expr {max($worst, $slew / $slew_limit)}]
-        }
-        if {$worst < 0.95} continue
-        lassign [$iterm getAvgXY] ok x y
-        lappend slew_fixes [list [$net getName] [um $x] [um $y] $worst]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq ""} continue
+    set worst 0.0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew / $slew_limit)}]
+    }
+    if {$worst < 0.85} continue
+    lassign [$driver getAvgXY] ok x y
+    lappend slew_fixes [list [$net getName] [um $x] [um $y] $worst]
 }
 foreach fix $slew_fixes {
     lassign $fix name x y worst
     insert_buffer -buffer_cell $slew_buffer -net [get_nets $name] -location [list $x $y] -buffer_name slew_buffer
     puts [format "slew: %s at %.0f%% of its limit, buffered at its driver" $name [expr {100 * $worst}]]
 }
-puts "slew: [llength $slew_fixes] partition outputs buffered"
+puts "slew: [llength $slew_fixes] nets buffered"
 
 # Only the ends that miss the 4 ps margin are repaired. Padding the ends that
 # met it as well took the buffer cap of 2% for 13 to 33 missing ends, most of
@@ -74,6 +76,21 @@ puts "slew: [llength $slew_fixes] partition outputs buffered"
 # gate needed under 10 ps at FF, and flat setup there read -3.4 ps (trial
 # top-13k).
 repair_hold_misses 4 2
+
+# In shift the settings handshake's request flop, on the rr_clk root of group
+# 3, and the first stage of its synchronizer, on the clk root, share
+# shift_clk3. The rr_clk root reaches it through eight BUFx4 and the clk root
+# over the wide phase line, which sign-off's extraction times about 40 ps
+# slower at the fast corner than this stage's does: sign-off read -36.8 ps of
+# hold at that stage where this stage read +6.1 ps (run top-13). Four BUFx2
+# go ahead of its D. The path is bounded to one clk period outside shift and
+# has a 5 ns phase in shift.
+set sync_input [get_pins {u_rr_crossing.u_request_sync.stage1$_DFF_P_/D}]
+lassign [[[$block findInst {u_rr_crossing.u_request_sync.stage1$_DFF_P_}] findITerm D] getAvgXY] ok sync_x sync_y
+for {set count 0} {$count < 4} {incr count} {
+    insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -load_pins $sync_input \
+        -location [list [um $sync_x] [um $sync_y]] -buffer_name sync_hold
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

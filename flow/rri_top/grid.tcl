@@ -102,41 +102,6 @@ define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains C
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-
-# No M5 to M8 stacks stand over the overflow macros. Each one lands pads on M6
-# and M7, and over a macro M6 is the only horizontal layer left for the D2D
-# buses, which then ran one or two gcell edges over capacity around the macro
-# rows (trials top-13a, top-13b and top-13h). The straps over a macro still
-# meet M8 beyond its top and bottom edges, at most 17 um away, and the macro
-# draws about 1 mW.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne "rri_stop"} { lappend macro_boxes [$inst getBBox] }
-}
-set removed_shapes 0
-foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getBlockVia] }
-                if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} continue
-            } elseif {[[$shape getTechLayer] getName] ni {M6 M7}} {
-                continue
-            }
-            foreach box $macro_boxes {
-                if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
-                    odb::dbSBox_destroy $shape
-                    incr removed_shapes
-                    break
-                }
-            }
-        }
-    }
-}
-puts "supply shapes of the stacks from M5 to M8 taken off the overflow macros: $removed_shapes"
-
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -46,11 +46,12 @@ puts "pin edge blockages: [llength $pin_edge_blockages] on M5"
 # GLOBAL ROUTE
 # The top is mostly empty. Its one dense spot is around the overflow macros,
 # where the D2D buses cross between the macro rows on M2, M4 and M6 and over
-# the macros on M6 alone, so every layer keeps a reserve of 10%. The grid stage
-# keeps its stacks from M5 to M8 off the macros for them. Placements differ in
-# whether one or two edges stay over that reserve, each with free tracks, in
-# the corridor between the macro rows or at a macro's pin edge (trials top-13h
-# and top-13j); the detailed router has cleared every such edge.
+# the macros on M6 alone, so every layer keeps a reserve of 10%. One or two
+# edges can stay over that reserve, each with free tracks, between the macro
+# rows or at a macro's pin edge, in gcells where supply stacks from M5 to M8
+# land on M6 (trials top-13a to top-13l); the detailed router has cleared
+# every such edge. Taking those stacks off the macros cleared them in two
+# placements of three, but left the macros' supply 3.2% down (run top-13).
 # The wide phase lines keep to M6 and M7 (LINES).
 keep_lines_on_wide_layers
 set_global_routing_layer_adjustment M2-M7 0.1
