@@ -82,12 +82,13 @@ repair_hold_misses 4 2
 # shift_clk3. The rr_clk root reaches it through eight BUFx4 and the clk root
 # over the wide phase line, which sign-off's extraction times about 40 ps
 # slower at the fast corner than this stage's does: sign-off read -36.8 ps of
-# hold at that stage where this stage read +6.1 ps (run top-13). Four BUFx2
-# go ahead of its D. The path is bounded to one clk period outside shift and
-# has a 5 ns phase in shift.
+# hold at that stage where this stage read +6.1 ps (run top-13), and four
+# BUFx2 (11.5 ps each at FF) left -6.9 ps on the next layout (run top-14).
+# Eight go ahead of its D. The path is bounded to one clk period outside shift
+# and has a 5 ns phase in shift.
 set sync_input [get_pins {u_rr_crossing.u_request_sync.stage1$_DFF_P_/D}]
 lassign [[[$block findInst {u_rr_crossing.u_request_sync.stage1$_DFF_P_}] findITerm D] getAvgXY] ok sync_x sync_y
-for {set count 0} {$count < 4} {incr count} {
+for {set count 0} {$count < 8} {incr count} {
     insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -load_pins $sync_input \
         -location [list [um $sync_x] [um $sync_y]] -buffer_name sync_hold
 }
