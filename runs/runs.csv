@@ -53,3 +53,18 @@ top-11f,rri_top,"before daa62f1, trial",detailed route,9.8,0,12.2,41,0,6059.4,,t
 top-11g,rri_top,"before daa62f1, trial",detailed route,-28.7,-1669.1,11.5,34,0,5678.8,,top-11-wide-phase-lines,"top-11f with a 40 ps shift hold lead in the constraints (not kept): placement moved, flat func setup -20.3 ps at the D2D outputs"
 top-11,rri_top,daa62f1,detailed route,9.8,0,12.2,41,0,6059.5,,top-11-wide-phase-lines,"wide phase lines, 40 ps lead in the hold ECO: flat clocks and flat timing pass; test_clk insertion 671.0 ps, flat func setup +17.5 ps, shift hold +8.5 ps at FF; hold buffers 3.89%"
 top-12,rri_top,db9ddff,detailed route,9.8,0,12.2,41,0,6060.0,,top-11-wide-phase-lines,"top-11 with five partition outputs buffered on extracted slew in the hold ECO: whole sign-off SIGNOFF OPEN, 28 checks passed, DRC open on its tool row alone (setup +34.9 ps, hold +6.1 ps, 326.2 mW, drop 1.66%); flat figures as top-11"
+top-13a,rri_top,"before 85a1703, trial","detailed route, hold ECO stopped",,,,1,,,,top-13-closure,"D2D registers at their pins, rows on strap pairs, a 40 ps lead bound in the constraints: the hold ECO stopped at its cap with 33 ends (1,136 buffers)"
+top-13b,rri_top,"before 85a1703, trial","detailed route, hold ECO stopped",,,,1,,,,top-13-closure,"group 3's rr_clk flops last in their chains: 19 ends, the ECO again at its cap; repaired alone, 19 buffers mend them"
+top-13c,rri_top,"before 85a1703, trial",global route,,,,,,,,top-13-closure,"route stage stopping on overflow, reserves of 5% and 0%: stops on 1 and 2 edges, three of them on a stale report"
+top-13d,rri_top,"before 85a1703, trial",detailed route,,,,0,0,,,top-13-closure,"reserves 5% and none on M6: flat func setup -2.0 ps at u_stop0's input clock gate behind hold buffers on slice0_valid"
+top-13e,rri_top,"before 85a1703, trial",detailed route,,,,0,0,,,top-13-closure,"top-13d with the lead bound at 25 ps: flat func setup +8.0 ps"
+top-13f,rri_top,"before 85a1703, trial",detailed route,,,,0,0,,,top-13-closure,"groups aimed at the partitions: flat shift hold -35.4 ps at the D2D credits, partition 0 leading by 94.8 ps; a phase line routed in tapers under the north strip's stacks"
+top-13g,rri_top,"before 85a1703, trial",detailed route,,,,0,0,,,top-13-closure,"top-13f with the lead bound at 25 ps: leads 38.9 and 43.9 ps"
+top-13h,rri_top,"before 85a1703, trial",global route,,,,1,,,,top-13-closure,"reserve and stack trials: 1, 2 and 1 edges over"
+top-13i,rri_top,"before 85a1703, trial",detailed route,11.2,0,6.0,0,0,5820.5,,top-13-closure,"stacks off the overflow macros, 10% reserve: flat timing passes, partition 0 leading by 47.0 ps against 40"
+top-13j,rri_top,"before 85a1703, trial",global route,,,,2,,,,top-13-closure,"tree estimate under 25 ps, bound 50 ps: 2 edges over, the route stage stopped"
+top-13k,rri_top,"before 85a1703, trial",detailed route,2.9,0,4.6,0,0,5849.1,,top-13-closure,"bound 40 ps: flat func setup -3.4 ps behind an HB1xp67 of the hold ECO"
+top-13l,rri_top,"before 85a1703, trial",detailed route,17.2,0,5.4,2,0,5772.2,,top-13-closure,"top-13j with the ECO on buffers: flat timing passes, D2D outputs beyond the 20 worst; partition 1 leading by 64.9 ps against 50"
+top-13,rri_top,85a1703,detailed route,30.0,0,4.6,0,0,5849.3,,top-13-closure,"D2D registers at their pins, rows on strap pairs, a stated 40 ps shift-lead bound, a lean hold ECO: flat checks and own checks pass; whole sign-off SIGNOFF FAIL on IR drop (stacks taken off the macros), one shift hold path (-36.8 ps at FF) and one slew (0.337 ns)"
+top-14a,rri_top,"before 22b3d61, trial",detailed route,5.7,0,4.5,1,0,5863.9,,top-13-closure,"four BUFx2 at the request synchronizer: sign-off hold -6.9 ps at FF in shift there; electrical and power pass"
+top-14,rri_top,22b3d61,detailed route,5.7,0,4.4,1,0,5864.2,,top-13-closure,"top-13 with the stacks back, a hold ECO at the request synchronizer and slew buffers on extracted wires: flat and own checks pass; sign-off checks of timing, electrical rules, power and IR drop pass (setup +34.3 ps, hold +6.0 ps, 1.59% at 325.1 mW); no whole run"

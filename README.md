@@ -10,84 +10,104 @@ of the ring, the shift-clock generator and BIST control. The block targets
 ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, with hold also at FF, and has
 full scan on four staggered 200 MHz shift phases and memory BIST.
 
-![rri_top routed, run top-12](runs/pictures/top-12-final.png)
+![rri_top routed, run top-14](runs/pictures/top-14-final.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-(`LANES` = 4). The partition `rri_stop` is signed off in its functional
-variant (SIGNOFF PASS, run stop-11), and its shift variant passes power and IR
-drop. The top routes without a router fault and, in its own checks, meets
-every flat timing and flat clock target, the insertion from `test_clk` now
-included (671.0 ps against 765 ps, run top-11). The whole sign-off run on
-the layout that the scripts build (run top-12) ends on SIGNOFF OPEN: 28 checks
-pass, and DRC is open on one row that the sign-off command itself gets wrong
-(a tool row, Open items), so the top is not signed off (Sign-off below).
+(`LANES` = 4). The partition `rri_stop` is signed off (SIGNOFF PASS, run
+stop-11, whose sign-off was run again with the locked outline goals), and its
+shift variant passes power and IR drop. The top's layout (run top-14) meets
+every flat timing and flat clock target in its own checks. Its whole sign-off
+has not been run: the whole run on the layout before it (run top-13) ended
+on SIGNOFF FAIL on IR drop, one hold path, one slew and a partition GDS
+streamed again after its own run; top-14 mends the first three, the judged
+GDS was put back, and sign-off's timing, electrical, power and IR checks on
+top-14 pass (setup +34.3 ps, hold +6.0 ps, electrical 25 of 25, IR drop
+1.59% at 325.1 mW). The DRC row that the sign-off command itself gets wrong
+(a tool row, Open items) stays open at the top.
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures are from commit db9ddff (run top-12, whose sign-off run is whole;
-flat timing and clocks are those of run top-11, commit daa62f1, whose layout
-top-12 repeats with five more buffers and which reads the same there) and,
-for the partition, from commit f962b72 (run stop-11); each names its
-run record in `runs/` (table in `runs/index.rst`). "Flat" figures time the top with the four
-partition netlists and their parasitics (`make flat-timing flat-clocks`);
-sign-off itself times the top against the partition's Liberty view.
+Figures are from commit 22b3d61 (run top-14; sign-off of timing, electrical
+rules, power and IR drop, and the own checks) and commit 85a1703 (run top-13,
+the whole sign-off run, for the checks that top-14 did not change) and, for
+the partition, from commit f962b72 (run stop-11, whose sign-off was run again
+with the locked outline goals); each names its run record in `runs/` (table
+in `runs/index.rst`). "Flat" figures time the top with the four partition
+netlists and their parasitics (`make flat-timing flat-clocks`); sign-off
+itself times the top against the partition's Liberty view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top layout gate +24.4 ps; flat +17.5 ps (func, capture, bist), +97.0 ps (shift) | stop-11, top-11 |
-| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top layout gate +12.3 ps at FF; flat +15.6 ps at FF (func), +31.7 ps (SS) and +8.5 ps (FF) in shift | stop-11, top-11 |
-| clock insertion from `clk` | 650 ps | 616.1 ps flat | top-11 |
-| clock insertion from `test_clk` | 765 ps | 671.0 ps flat (781.9 ps in top-09, before the wide phase lines) | top-11 |
-| skew, flat | 120 ps | 83.5 ps; top flops 12.6 ps ahead of the partitions' register mean (limit 30 ps) | top-11 |
-| hold buffers | under 7% of cell area | 5.64% (rri_stop), 3.89% (rri_top) | stop-11, top-11 |
-| SLVT cells | at most 32% | 0% at both levels | stop-11, top-11 |
-| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-11 (`make check-scan`) |
-| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, phases low at all 6 mode changes; 3,880 captured bits from macro read data masked | top-11 (`make gatesim-scan`) |
-| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-11 (`make gatesim-mbist`) |
+| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top sign-off +34.3 ps (top-14, checks of timing only), layout gate +31.3 ps; flat +28.2 ps (func, capture, bist), +159.2 ps (shift) | stop-11, top-14 |
+| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top sign-off +6.0 ps at FF (top-14), layout gate +5.5 ps at FF; flat +10.5 ps at FF (func), +18.4 ps (SS) and +5.4 ps (FF) in shift | stop-11, top-14 |
+| clock insertion from `clk` | 650 ps | 610.4 ps flat | top-14 |
+| clock insertion from `test_clk` | 765 ps | 676.1 ps flat | top-14 |
+| skew, flat | 120 ps | 84.9 ps; top flops 14.0 ps ahead of the partitions' register mean (limit 30 ps) | top-14 |
+| partitions' lead in shift | the constraints' bound, 40 ps | -0.2, 38.0, 12.6 and 19.4 ps flat | top-14 |
+| hold buffers | under 7% of cell area | 5.64% (rri_stop), 2.93% (rri_top) | stop-11, top-14 |
+| SLVT cells | at most 32% | 0% at both levels | stop-11, top-14 |
+| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,301 / 17,301 / 15,496 / 15,413 of 65,511 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-14 (`make check-scan`) |
+| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,163 flops flushed, second pattern intact, no clock root high at the 6 mode changes; 4,210 captured bits from macro read data masked | top-14 (`make gatesim-scan`) |
+| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-14 (`make gatesim-mbist`) |
 | static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional), 0.07% at 8.56 mW (shift) | stop-11 |
-| static IR drop, top share | 1.8% | VDD 1.66%, VSS 1.54% at 326.2 mW (functional), 1.17% and 0.78% at 48.7 mW (shift); the VDD peak is one rail end (Open items) | top-12 |
-| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 0 router faults, 41 global-route edges over at the overflow macros, cleared by the detailed router | stop-11, top-11 |
-| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-11 |
+| static IR drop, top share | 1.8% | VDD 1.59%, VSS 1.54% at 325.1 mW (functional), both at partition supply pins, no longer at a rail end; 0.47% and 0.42% at 48.9 mW (shift, top-13) | top-14 |
+| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 1 global-route edge over its reserve (with free tracks) before detailed routing, 0 router faults | stop-11, top-14 |
+| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-14 |
 | throughput | 7,600 replies per kcycle | 7,935 | bench run test=workload |
 | overflow drain | N + 32 cycles | 96 replies in 111 cycles | bench run test=overflow_drain |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 at both levels | function checks, `make ci` |
-| cells | about 325,000 as placed | 4 x 63,445 (rri_stop) + 43,937 (rri_top) = 297,717 | stop-11, top-12 |
+| cells | about 325,000 as placed (72,000 a partition, 36,000 the top) | 4 x 63,445 (rri_stop) + 43,725 (rri_top) = 297,505, nothing padded and no function cut | stop-11, top-14 |
 | SRAM macros | 170 | 170 (40 per partition, 10 in the top) | synthesis |
-| partition outline | 1.5:1 at 62% | 146.88 x 220.32 um (1.500), 69.2% after tree and repair buffers | stop-11 |
-| top outline, channels | about 4:1, at most 12 um | 963.36 x 240.84 um (4.0:1), 5.18 um | top-06 |
+| partition outline | 1.5:1 at 62%, at most 32,400 um2 | 146.88 x 220.32 um (1.500, 32,361 um2); 62.5% of the core from the synthesized netlist with scan twins and macros, 69.2% density after taps, tree, repair and hold buffers | stop-11 |
+| top outline, channels | about 4:1, at most 12 um, at most 232,100 um2 | 963.36 x 240.84 um (4.0:1, 232,016 um2), 5.18 um | top-06 |
 
 ## Sign-off
 
 The whole `signoff run signoff/rri_top.toml -j 8 --record` on the layout of
-run top-12 (commit db9ddff, signoff 1.6d, 2 h 40 min) ended on
+run top-13 (commit 85a1703, signoff 1.6d) ended on
 
-    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not
-    applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL rri_top-func (not signed off): 24 passed; failed: ir, slack,
+    electrical, levels; open: drc; not applicable: frozen, antenna, rebuilt,
+    faults, record
 
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass |
-| placement, crossings, lvs (7 of 7), grid, power, macros, parasitics | pass |
-| electrical (25 of 25), corners (17 of 17), slack (72 of 72) | pass: setup +34.9 ps (SS), hold +6.1 ps (FF, shift, into the first stage of the settings handshake's request synchronizer) |
-| ir | pass: VDD 1.66%, VSS 1.54% at 326.2 mW (limit 1.8%) |
-| drc | open: M4.W.3, 2,520 markers, every one inside the partitions' register-file macros, a tool row (Open items) |
-| exceptions, clocks (38 of 38), constrained (33 of 33), sdc (40 of 40), routing (6 of 6), levels, goals | pass |
-| record | not applicable: the run wrote the top's figures to `runs/signoff.csv` |
+| placement, crossings, lvs (7 of 7), grid, power, macros, parasitics, corners | pass |
+| exceptions (3 of 3), clocks (38 of 38), constrained (33 of 33), sdc (40 of 40), routing (6 of 6), goals (2 of 2) | pass; die area 232,016 um2 against 232,100 um2 |
+| levels | fail: the partition's GDS had been streamed again after its own run, and the stream carries its write time, so the bytes that run judged were gone; sign-off then counted the partitions at no power (47.63 mW in all) |
+| drc | open: M4.W.3, 2,854 markers, every one inside the partitions' register-file macros, a tool row (Open items) |
+| electrical (21 of 25) | fail: 0.337 ns of slew at a repair buffer of the `scan_en` tree (limit 0.32 ns) |
+| slack (70 of 72) | fail: hold in shift, -36.8 ps at FF, into the first stage of the settings handshake's request synchronizer |
+| ir | fail: VDD 3.25%, VSS 2.11% at an overflow macro, whose supply stacks the grid stage had taken off, with the partitions' current left out |
 
-The shift variant on the same layout (`-D variant=shift --only power,ir
---record`) passes power and IR drop: 48.7 mW, 1.17% (VDD) and 0.78% (VSS).
-The partition's whole run (stop-11) ends on SIGNOFF PASS, and its shift
-variant passes power and IR drop. The run records in `runs/` are "rri_top 11:
-wide phase lines" (top-11, which failed electrical on one partition output's
-slew, and top-12, which buffers it; section "The whole sign-off run on
-top-12") and "rri_stop 11: the frozen RTL, an ECO stage for hold, and sign-off" (stop-11).
+Run top-14 (commit 22b3d61) mends the first three (record "rri_top 13 and
+14: closure"). On its layout, with the partition's judged GDS put back,
+`signoff run signoff/rri_top.toml --only slack,electrical` and
+`--only power,ir,levels` pass:
 
-The top is not signed off: its verdict is OPEN, not PASS, while the DRC tool
-row stands.
+| check | result |
+|---|---|
+| slack (72 of 72) | pass: setup +34.3 ps (SS), hold +6.0 ps (FF, from `slice0_valid` into `u_stop0`) |
+| electrical (25 of 25) | pass |
+| power, ir, levels | pass: 325.1 mW with each partition at its own run's 69.39 mW; VDD 1.59% and VSS 1.54% at partition supply pins (limit 1.8%) |
+
+Its DRC, LVS, clock, constraint and exception checks were not run on top-14;
+those of top-13 passed but for the DRC tool row.
+
+The shift variant of top-13 (`-D variant=shift --only power,ir --record`)
+passed power and IR drop: 48.87 mW with the partitions at their own shift
+run's 8.556 mW, 0.47% (VDD) and 0.42% (VSS). The partition's whole run
+(stop-11) ends on SIGNOFF PASS, again with the locked outline goals
+(32,361 um2 against 32,400 um2), and its shift variant passes power and IR
+drop (8.56 mW, 0.074% and 0.066%).
+
+The top is not signed off: no whole run covers its current layout, and the
+DRC tool row stands.
 
 ## Open items
 
@@ -96,41 +116,60 @@ Listed with their figures in `signoff/pending`, except where noted.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
-  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,520
-  markers in runs top-11 and top-12, every one inside a partition macro's
-  outline). The partition's own DRC, which draws them, passes (run stop-11).
-  This is a tool row, tried again with sign-off 1.6d in run top-12; that
-  partition run is the stand-in. No other rule is judged broken in the 485 of
-  2,425 windows that the deck drew, which include stretches of the wide phase
-  lines.
+  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,854
+  markers in run top-13, every one inside a partition macro's outline). The
+  partition's own DRC, which draws them, passes (run stop-11) and is the
+  stand-in. This is a tool row, tried again with sign-off 1.6d in run top-13.
+  The deck draws a sample of each die's windows: 485 of 2,425 at the top and
+  69 of 345 in the partition. The other windows were not checked.
+- The top's current layout (run top-14) has had no whole sign-off run. It is
+  built anew from the grid stage on, so its placement and trees differ from
+  those of run top-13, whose whole run failed only on the three items that
+  top-14 mends. Sign-off's timing, electrical, power and IR checks were run
+  on top-14 (Sign-off below); its DRC, LVS, clock, constraint and exception
+  audits were not.
+- The partition's constraints hold budgets for the top that the layout does
+  not keep (run record "Budgets against the layout", top-13 with stop-11):
+  the top's part of a slice input takes up to 106.6 ps and of `slice*_ready`
+  99.6 ps against 70 ps, the hold side of `u_stop3`'s ring, register-ring and
+  BIST outputs misses by up to 40.8 ps, the scan output budget misses by
+  757.6 ps as it leaves nothing for the top's wire, and the driving cell and
+  the 10 fF load are kinder than the top's. The partition's own sign-off is
+  therefore not conservative at those ports; flat timing covers every one of
+  them and passes. Mending the budgets needs a new partition layout and
+  sign-off. Not in `signoff/pending`, since no check fails.
+- The partition's worst supply drop (0.41% functional, 0.07% shift, run
+  stop-11) is at rail ends, as the top's was: two SRAM clock leaves share a
+  1.6 um rail stub before the first via. A strap pair at each such row edge
+  would take it to about 0.29% (an estimate on an edited copy). The fix
+  needs a new partition layout and is not made.
+- The tree stage's estimate of the partitions' lead in shift is not precise:
+  on routed layouts the lead read up to 47 ps more than it (trial top-13l),
+  since it depends on how the router lays the wide phase lines. Flat clock
+  checks hold the routed lead to the constraints' 40 ps bound, and a layout
+  that misses it fails them (-0.2 to 38.0 ps in run top-14, 2 ps under the
+  bound). Sign-off's extraction also times those lines slower at FF than the
+  flow's does, which left a hold miss of 36.8 ps in run top-13 that the
+  flow's own timing did not see; top-14 mends that path by a scripted ECO,
+  and other paths that cross between a phase line and a delay chain are
+  checked by sign-off alone.
+- The global route leaves one or two edges over its reserve in most
+  placements (one in run top-14), each with free tracks, which the detailed
+  router cleared. The route stage reports them and goes on. Taking the supply
+  stacks off the overflow macros cleared them but cost 3.2% of IR drop (run
+  top-13).
+- The GDS rules follow file dates, and the stream writes its time into the
+  file, so a build that streams the partition's GDS again after its sign-off
+  breaks the link that the top's sign-off checks (levels) and drops the
+  partitions' power from the top's (run top-13). The judged GDS was copied
+  back into the build folder for the runs on top-14; the rules are not
+  mended yet.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry from the top's registers into each
-  partition. Flat timing in shift does: hold at every scan input (SI) of the
-  partitions' registers is +10.8 ps at FF or more (run top-11).
-- The top's worst VDD drop (1.66% functional, 1.17% shift, run top-12) is at
-  one rail end, not in the mesh: a BUFx12f of the `clk` tree is the first cell
-  of a row that starts beside `u_stop3`, and the M5 strap nearest the row's
-  start ends 0.26 um short of it, so the buffer's current runs 5 um on the
-  18 nm followpins to the first via. Off that rail end the drop is 1.59%
-  (functional, at the partitions' supply pins) and 0.64% (shift). Within the
-  1.8% limit; the fix (rows beside a partition starting on a strap pair) is
-  not made. Not in `signoff/pending`, since nothing failed.
-- The partition's utilization is 69.2% against the 62% it was sized for.
-- The top's hold ECO stage places about 1,100 small cells (1,088 in top-12),
-  close to its cap; three trials stopped at the cap (run top-08), and two
-  more whose phase lines were balanced on the wrong wire (trials top-11a and
-  top-11b).
-- Flat margins are thin: func setup +17.5 ps at the D2D outputs and shift
-  hold +8.5 ps at FF at a D2D credit input (run top-11). They hold for this
-  placement: a change of the shift constraints alone placed the top anew and
-  left the D2D outputs at -20.3 ps (trial top-11g), and from run to run the
-  tree builder moves single port registers by tens of picoseconds.
-- The phase lines are wide (0.16 um on M6 and M7). The tree stage times them
-  by a model of their wire (one resistance and capacitance a micron from one
-  extracted section), and the partitions' roots came out 27.6 to 35.6 ps ahead
-  of their groups where 30 ps was aimed at (run top-11). The hold ECO repairs
-  the D2D credit and scan inputs against a 40 ps lead of the partitions, which
-  sign-off, reading the constraints' 25 ps, does not check; flat timing does.
+  partition. Flat timing in shift does, at SS and FF.
+- The hand-off views of the partition (LEF, Liberty, netlist, SPEF, SDC) are
+  built but not gathered by `make handoff`, which gathers the top's views
+  and the partition's GDS.
 - Bench weaknesses: the throughput goal (7,600 replies per kcycle) does not
   scale with `LANES`, so the workload run can only meet it at 4; survivors
   that no test at the top reaches are listed in the design review.
