@@ -118,7 +118,11 @@ $(STOP_BUILD)/rri_stop_%.lib: $(STOP_BUILD)/$(STOP_VIEW_STAGE).odb $(STOP_BUILD)
 # The register-file macro has no drawn layout, so its cell stays empty in the
 # stream and the sign-off decks treat it as a black box.
 STOP_CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(THRESHOLD_TAG_$(vt))_220121a.gds)
-$(STOP_BUILD)/final.gds: $(STOP_BUILD)/final.odb $(STOP_FLOW)/stream.py
+# The stream is redone when the content of its inputs changes, not their dates.
+$(STOP_BUILD)/final.gds.sum: $(STOP_BUILD)/final.def $(STOP_FLOW)/stream.py FORCE
+	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(STOP_CELL_GDS))
+
+$(STOP_BUILD)/final.gds: $(STOP_BUILD)/final.gds.sum
 	DEF_FILE=$(STOP_BUILD)/final.def GDS_FILE=$@ EMPTY_CELLS='^fakeregfile_.*$$' \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(STOP_CELL_GDS)" \
 	klayout -zz -r $(STOP_FLOW)/stream.py > $(STOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(STOP_BUILD)/logs/gds.log; exit 1; }

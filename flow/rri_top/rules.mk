@@ -102,7 +102,11 @@ $(eval $(call top_stage,final,$(TOP_BUILD)/7_eco.odb))
 # The stream reader takes relative LEF paths from the DEF's folder, so the
 # partition's abstract is given by its full path.
 TOP_CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(THRESHOLD_TAG_$(vt))_220121a.gds)
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/stream.py $(BUILD)/rri_stop/final.gds
+# The stream is redone when the content of its inputs changes, not their dates.
+$(TOP_BUILD)/final.gds.sum: $(TOP_BUILD)/final.def $(TOP_FLOW)/stream.py $(BUILD)/rri_stop/final.gds $(TOP_STOP_LEF) FORCE
+	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_CELL_GDS))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.gds.sum
 	DEF_FILE=$(TOP_BUILD)/final.def GDS_FILE=$@ EMPTY_CELLS='^fakeregfile_.*$$' \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(TOP_STOP_LEF))" CELL_GDS="$(TOP_CELL_GDS)" \
 	BLOCK_GDS=$(BUILD)/rri_stop/final.gds \

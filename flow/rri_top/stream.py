@@ -55,5 +55,9 @@ if missing:
     sys.stderr.write("cells without layout: %s\n" % " ".join(sorted(missing)[:10]))
     sys.exit(1)
 
-design.write(os.environ["GDS_FILE"])
+# The stream carries no time stamps, so the same layout gives the same bytes and
+# the sign-off's record of its inputs stays valid across a repeated stream.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+design.write(os.environ["GDS_FILE"], save)
 print("wrote %s: top %s, %d cells" % (os.environ["GDS_FILE"], top.name, design.cells()))
