@@ -1,18 +1,19 @@
 # HAND-OFF VIEWS
-# What chip integration takes of the top: GDS, LEF, Liberty at each corner,
-# netlist, SPEF and the SDC of every mode, gathered in one folder. The partition's
-# own views are built by its rules for the top's flow.
+# What chip integration takes of each level, gathered from the routed layouts:
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of every mode, one
+# folder a level, and a manifest of what each file was built from.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS := rri_top rri_stop
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift capture bist
+HANDOFF_SDC := common func shift capture bist
+HANDOFF_VIEWS = $(1).gds $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v $(1).spef $(HANDOFF_SDC:%=$(1).%.sdc)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call HANDOFF_VIEWS,$(level))))
 
 .PHONY: handoff views-rri_top
-handoff: $(HANDOFF_DIR)/rri_top.gds $(HANDOFF_DIR)/rri_top.lef \
-	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rri_top_%.lib) $(HANDOFF_DIR)/rri_top.v $(HANDOFF_DIR)/rri_top.spef \
-	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/rri_top.%.sdc) $(HANDOFF_DIR)/rri_top.common.sdc \
-	$(HANDOFF_DIR)/rri_stop.gds
+handoff: $(HANDOFF_DIR)/manifest.txt
 views-rri_top: $(BUILD)/rri_top/rri_top.lef $(HANDOFF_CORNERS:%=$(BUILD)/rri_top/rri_top_%.lib)
 
+# TOP VIEWS
 # The views are timed from an SDC without set_driving_cell: the timing model
 # would otherwise count the port driver into every arc.
 # They take their own constraints, which leave scan_en free so that the scan
@@ -37,27 +38,34 @@ $(BUILD)/rri_top/rri_top_%.lib: $(BUILD)/rri_top/final.odb $(BUILD)/rri_top/view
 	$(PNR_CMD) flow/handoff_views.tcl > $(BUILD)/rri_top/logs/view_$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/rri_top/logs/view_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/rri_top.gds: $(BUILD)/rri_top/final.gds
-$(HANDOFF_DIR)/rri_stop.gds: $(BUILD)/rri_stop/final.gds
-$(HANDOFF_DIR)/rri_top.v: $(BUILD)/rri_top/final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/rri_top/final.v $@
-$(HANDOFF_DIR)/rri_top.spef: $(BUILD)/rri_top/final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/rri_top/final.spef $@
-$(HANDOFF_DIR)/rri_top.gds $(HANDOFF_DIR)/rri_stop.gds $(HANDOFF_DIR)/rri_top.lef:
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/rri_top.lef: $(BUILD)/rri_top/rri_top.lef
-$(HANDOFF_DIR)/rri_top_%.lib: $(BUILD)/rri_top/rri_top_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+# GATHERING
+# Layout, abstract and timing views come from each level's build folder; the
+# netlist and SPEF are the final stage's own. The constraints go as they are:
+# each mode's file reads the common one beside it, and the port budgets read
+# the sign-off command's SDC helper.
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.spef $$@
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef:
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# The constraints go as they are: each mode's file reads the common one beside
-# it, and the port budgets read the sign-off command's SDC helper.
-$(HANDOFF_DIR)/rri_top.%.sdc: constraints/rri_top.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/rri_top.common.sdc: constraints/rri_top.common.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# MANIFEST
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_LEVELS) > $@.new
+	mv $@.new $@
+	@cat $@
