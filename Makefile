@@ -52,6 +52,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# SIGN-OFF RUNS
+# SIGNOFF_LOCK names a lock file where runs must not overlap on the machine;
+# SIGNOFF_ARGS adds options to every run, such as --record for a release.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOCK ?=
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run
+
 # LEVELS
 # Each level's rules.mk appends itself to LEVELS and its checks to CHECKS. The
 # wildcard sorts, so the partition (rri_stop) comes before the top (rri_top).

@@ -160,7 +160,6 @@ check-floorplan-rri_stop: $(STOP_BUILD)/$(STOP_CHECK_STAGE).odb $(STOP_BUILD)/sy
 # only in its [power] table, so it runs power and IR drop alone. Both read a
 # copy of the macro's Liberty without power groups, so that each macro counts
 # exactly the configuration's macro_mw.
-SIGNOFF_JOBS ?= 4
 STOP_SIGNOFF_INPUTS := $(STOP_BUILD)/synth.v $(STOP_BUILD)/final.def $(STOP_BUILD)/final.gds \
   $(STOP_BUILD)/fakeregfile_128x64.lib
 
@@ -171,7 +170,8 @@ $(STOP_BUILD)/fakeregfile_128x64.lib: $(MACRO_LIB_FILES) $(STOP_FLOW)/strip_powe
 signoff-rri_stop: signoff-rri_stop-func signoff-rri_stop-shift
 
 signoff-rri_stop-func: $(STOP_SIGNOFF_INPUTS)
-	signoff run signoff/rri_stop.toml --out $(BUILD)/signoff/rri_stop -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/rri_stop.toml --out $(BUILD)/signoff/rri_stop -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-rri_stop-shift: $(STOP_SIGNOFF_INPUTS)
-	signoff run signoff/rri_stop.toml -D power=shift --only power,ir --out $(BUILD)/signoff/rri_stop-shift -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/rri_stop.toml -D power=shift --only power,ir --out $(BUILD)/signoff/rri_stop-shift \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

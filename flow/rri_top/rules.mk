@@ -124,10 +124,6 @@ $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.t
 # The feed points follow the routed grid and the bump list of the grid stage.
 # Power and drop read the register file's Liberty without its power groups.
 # The functional variant runs whole, the shift variant its power and drop.
-# SIGNOFF_LOCK names a lock file where runs must not overlap on the machine.
-SIGNOFF_THREADS ?= 4
-SIGNOFF_LOCK ?=
-SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/power_sources.py
 	python3 $(TOP_FLOW)/power_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/bumps.txt $@
@@ -149,9 +145,9 @@ $(TOP_BUILD)/partition_power-func.toml: $(TOP_FLOW)/partition_power.py
 signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib \
 		$(TOP_BUILD)/partition_power-func.toml $(TOP_BUILD)/partition_power-shift.toml
 	status=0; \
-	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/rri_top.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/rri_top-shift \
-	  -j $(SIGNOFF_THREADS) || status=1; \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # PICTURE
