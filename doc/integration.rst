@@ -3,148 +3,651 @@ Nairobi-RRI integration notes
 
 Nairobi-RRI (``rri_top``) is placed once per compute-die edge of the memory
 die, between the eight L2 slices to its north and the D2D controller to its
-east. The outline is about 1,000 x 250 um. ``LANES`` is fixed at synthesis,
-and every width below is for ``LANES`` = 4. The port list, the protocols and
+east. The outline is 963.36 x 240.84 um (run top-06). It holds four copies of
+the hardened partition ``rri_stop`` (146.88 x 220.32 um, run stop-11) in a row
+from west to east, and the egress column at the east end. ``LANES`` is fixed
+at synthesis, and every width below is for ``LANES`` = 4. The protocols and
 the register map are in the interface specification.
 
-
-Placement and pins
-------------------
-
-- Slice ports are on the north edge in slice order, each pair above the
-  partition that serves it.
-- D2D ports are on the east edge, toward the PHY.
-- The register ring, ``rr_clk``, ``rr_rst_n`` and the test pins are on the
-  west edge.
-- ``clk`` and ``rst_n`` are at the north centre.
-- The block routes signals up to M7. M8 and M9 over the block carry its power
-  mesh, and no chip signal may cross the block on them.
-
-The port budgets that the chip must meet (slice, D2D, register ring and scan)
-are in the specification, section Timing budgets.
+The top's layout is run top-14 (scripts of commit 22b3d61) and the
+partition's is run stop-11 (commit f962b72). Flat figures time the top with
+the four partition netlists and their parasitics. Sign-off figures time the
+top against the partition's timing views. Where top-14 has not yet been
+through a check, we give the figure of run top-13 and name it, so that it
+can be replaced when the whole sign-off of top-14 has run. The block is not
+signed off (section Open items).
 
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` runs at 1.1 GHz. The block's insertion from its ``clk`` pin to any
-flop or SRAM pin is at most 650 ps, which matches the slices and the D2D
-controller on the same spine, so the chip should feed all three from that
-spine. ``rr_clk`` (100 MHz) is asynchronous to ``clk`` and needs no phase
-relation. ``test_clk`` (800 MHz) runs in shift mode only.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
 
-``rst_n`` and ``rr_rst_n`` are asynchronous and active low, and may be
-asserted at any time, alone or together. Every flop inside resets
-synchronously, so ``clk`` must run while ``rst_n`` is low and ``rr_clk`` while
-``rr_rst_n`` is low. The minimum lengths and the reset latency are in the
-interface specification, section Resets.
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``slice0_*`` to ``slice7_*`` (2,576 pins)
+     - north
+     - M5
+     - In slice order from the west. Each pin stands straight above the
+       partition pin that it feeds, so slices 2k and 2k+1 sit over
+       ``u_stop``\ k.
+   * - ``d2d0_*``, ``d2d1_*`` (2,576 pins)
+     - east
+     - M4, M6
+     - Each data and valid bit is at the height of the ``u_stop3`` ring
+       output that carries it, and each credit at the height of its lane's
+       ``held`` output.
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - Over the partition channel nearest the die centre, four M5 tracks
+       apart.
+   * - ``rr_clk``, ``rr_rst_n``, ``rr_in_*``, ``rr_out_*``, ``test_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``
+       (104 pins)
+     - west
+     - M4, M6
+     - Upper half of the edge.
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - Straps over the whole outline (section Power).
 
-At power-up the chip must release ``rst_n`` no earlier than 8 ``rr_clk``
-cycles after asserting ``rr_rst_n``, so that the register-ring side of the
-settings crossing is reset before the ``clk`` side leaves reset (interface
-specification, section Resets).
-
-``rst_n`` alone clears every reply in the block and returns each lane's credit
-counter to its full count. Register settings survive it.
+Top signals route on M1 to M7, and M8 and M9 carry the supply mesh. The
+abstract blocks every layer that the block uses over the whole outline, so no
+chip wire may cross the block.
 
 
-D2D receivers
--------------
+Clocks
+------
 
-- Each receiver must be reset by the same ``rst_n`` as the block, so that both
-  sides restart with empty buffers and the full credit count. A receiver that
-  kept its contents across a block reset would be overrun.
-- Each receiver grants 16 credits a lane and must have room for 16 replies a
-  lane. It returns one credit per reply it frees, as a one-cycle high bit on
-  ``d2dD_credit[L]``, and never more credits than it received replies.
-- For full rate it returns each credit in the cycle after the reply was on
-  the port. Every further cycle of latency lowers the lane's peak rate, as the
-  interface specification, section Credits, states.
-- Replies arrive with ``d2dD_valid[L]`` high for one cycle and no ready. The
-  receiver must discard anything that arrives while its own reset is in
-  effect.
+The chip must feed ``clk`` from the spine that also clocks the slices and the
+D2D controller. Their insertion matches the block's limit of 650 ps, and
+every port budget below splits one period between the two sides on that
+basis. ``rr_clk`` is asynchronous to ``clk`` and needs no phase relation.
+``test_clk`` runs in shift only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 14 33 30
+
+   * - Clock
+     - Period
+     - Modes
+     - Roots inside the block
+     - Insertion at SS, run top-14
+   * - ``clk``
+     - 909 ps
+     - func, capture, bist
+     - A clock mux beside each partition's ``clk`` pin and one for each of
+       the top's four phase groups, fed from the north-centre pin along the
+       north strip.
+     - 610.4 ps flat to the latest flop or SRAM pin (limit 650 ps). Skew
+       84.9 ps (limit 120 ps). The top's registers stand 14.0 ps ahead of
+       the partitions' register mean (limit 30 ps).
+   * - ``rr_clk``
+     - 10 ns
+     - func, capture, bist
+     - A mux beside each partition's ``rr_clk`` pin and the ``rr_clk`` root
+       of top group 3.
+     - 667.5 to 678.1 ps at the registers by the tree stage's estimate. Not
+       measured after routing.
+   * - ``test_clk``
+     - 1.25 ns
+     - shift
+     - The shift-clock generator in the west strip. Four ICGx4 phase gates
+       drive 0.16 um phase lines on M6 and M7, with a repeater every 320 um,
+       to the muxes.
+     - 676.1 ps flat through the generator (limit 765 ps).
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 5 ns
+     - shift
+     - Phase k clocks both clock pins of ``u_stop``\ k and top group k.
+     - In the ``test_clk`` figure. The partitions lead their top groups by
+       -0.2, 38.0, 12.6 and 19.4 ps flat (bound 40 ps).
+
+Top group 0 is the egress of direction 0 and group 1 the egress of direction
+1. Group 2 holds the overflow queue of direction 0, the closing pipe, the
+``clk`` reset synchronizer and BIST control. Group 3 holds the overflow queue
+of direction 1, the register-ring node and the ``rr_clk`` reset synchronizer.
+
+Every port budget counts from the mean clock arrival at the block's
+registers of its clock, not from the port. The constraints take that
+reference from the sign-off command's SDC helper (``at_mean_arrival``), which
+sets a reference pin at each corner. Where the partitions stand as timing
+views, only the top's own registers count. The neighbour's share of a port
+path therefore ends, for an input, or starts, for an output, at the clock
+edge as it reaches the block's average register. On run top-13 the top's
+registers had a mean late arrival of 570.2 ps at SS and the partitions'
+582.2 to 587.0 ps (flat timing, record "Budgets against the layout"). The
+shift phases count from the ``test_clk`` edge at the port.
+
+At the partition's own pins the reference is its mean register arrival in
+its sign-off (run stop-11):
+
+============ ======== ======== ========
+Clock        SS       TT       FF
+============ ======== ======== ========
+``clk``      292.9 ps 218.1 ps 176.4 ps
+``rr_clk``   302.0 ps 221.0 ps 173.3 ps
+============ ======== ======== ========
+
+The partition's port registers lie within 25.5 ps of that mean at SS
+(sign-off limit 45.45 ps, run stop-11).
 
 
-Register ring
--------------
+Port budgets
+------------
 
-The register ring carries the settings (``RES_COUNT``, ``LANE_ENABLE``) and
-the status and BIST results. Its master must wait after ``rr_rst_n`` rises
-before sending the first frame, for the time given in the interface
-specification, section Resets. Settings written while ``rst_n`` is low are
-kept and take effect once ``rst_n`` ends. After ``rst_n`` the slices see
-``ready`` low until the settings have crossed into the ``clk`` domain, so a
-master that wants non-default settings from the first reply should write them
-before releasing ``rst_n``.
+The budgets are the outside delays of the top's constraints, with 27 ps of
+setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. Every input
+is driven by a ``BUFx2_ASAP7_75t_R`` in timing. The D2D outputs are loaded
+with 20 fF, and ``slice*_ready``, ``rr_out_*`` and ``scan_out`` with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 44
+
+   * - Ports
+     - Clock (func, capture, bist)
+     - Clock in shift
+     - Outside delay, max and min
+   * - ``sliceN_*``
+     - ``clk``
+     - ``shift_clk``\ k for slices 2k and 2k+1
+     - 364 ps and 0 ps, inputs and outputs.
+   * - ``d2dD_valid``, ``d2dD_data``
+     - ``clk``
+     - ``shift_clk``\ D
+     - 455 ps and 0 ps.
+   * - ``d2dD_credit``
+     - ``clk``
+     - ``shift_clk``\ D
+     - 455 ps and 0 ps. In shift, where the partitions stand as timing
+       views, the minimum is -40 ps (``shift_lead_bound``).
+   * - ``rr_in_*``, ``rr_out_*``
+     - ``rr_clk``
+     - ``shift_clk3``
+     - 4.5 ns and 0 ps. In shift the inputs reach only scan flops whose
+       scan enable is held high, so only their hold is timed there.
+   * - ``scan_in``
+     - held low
+     - ``shift_clk``\ k for bits 8k to 8k+7
+     - 2 ns and 0 ps. Where the partitions stand as timing views, the
+       minimum is -40 ps, as for the credits.
+   * - ``scan_out``
+     - low
+     - ``shift_clk``\ k for bits 8k to 8k+7
+     - 2 ns and 0 ps.
+   * - ``rst_n``, ``rr_rst_n``
+     - asynchronous
+     - held high
+     - At most 909 ps from the port to the synchronizer, with no hold
+       check.
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - held by each mode
+     - held by each mode
+     - Not timed (section Test).
+
+The D2D budget is larger than the slices' because the D2D controller is
+farther away. The -40 ps minimum exists because the partitions' registers
+lead their top group in shift by up to the bound, and the reference then
+counts the top's registers alone. Against the whole phase, as the chip sees
+it, the minimum is 0 ps.
+
+The worst port paths in sign-off on top-14 (partitions as timing views,
+extracted at SS and FF) are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 14
+
+   * - Check
+     - Path
+     - Slack
+   * - Output setup, func, SS
+     - ``u_egress.u_direction1.g_d2d[2].word[97]`` to ``d2d1_data[737]``
+     - +131.6 ps
+   * - Output hold, func, FF
+     - ``u_egress.u_direction1.g_d2d[0].word[178]`` to ``d2d1_data[178]``
+     - +65.4 ps
+   * - Hold, func, FF
+     - ``slice0_valid`` into ``u_stop0``
+     - +6.0 ps
+   * - Hold, shift, FF
+     - ``d2d0_credit[1]`` to its port register
+     - +7.1 ps
+   * - Output hold, shift, FF
+     - ``u_stop1/slice1_ready`` to ``slice3_ready``
+     - +7.0 ps
+   * - Output setup, shift, SS
+     - ``u_rr_node.out_data[8]`` to ``rr_out_data[8]``
+     - +290.3 ps
+
+The registers that drive the D2D outputs are held beside their pins at the
+east edge, so the D2D output paths no longer depend on the placement. Flat
+timing of top-13 put none of them among the 20 worst setup paths.
+
+
+Resets
+------
+
+``rst_n`` and ``rr_rst_n`` are asynchronous and active low. Each passes a
+two-flop synchronizer at the top and then registers of equal depth to every
+partition, so all stops leave reset in the same cycle. The logic behind a
+port enters and leaves reset no later than 8 cycles of its own clock after
+the input changes. Every flop resets synchronously, so ``clk`` must run while
+``rst_n`` is low and ``rr_clk`` while ``rr_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum low
+     - Alone, at the ports
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every ``sliceN_ready`` and ``d2dD_valid`` is low and ``d2dD_credit``
+       is ignored. Replies held in the block are lost, credits return to 16
+       a lane and the BIST engines go idle. Register values survive, and the
+       register ring keeps running. After the reset, ``ready`` stays low until
+       a settings round that started after it has completed, at most 32
+       ``rr_clk`` cycles.
+   * - ``rr_rst_n``
+     - 8 ``rr_clk`` cycles
+     - ``rr_in_*`` is ignored and ``rr_out_valid`` is low. Registers return
+       to their reset values and frames in flight are lost. The slot ring
+       keeps running on its last settings and takes the reset values from the
+       next completed round. A register write sent during the reset is
+       ignored.
+
+At power-up:
+
+#. Hold ``test_mode``, ``scan_en`` and ``mbist_en`` low, and assert
+   ``rst_n`` and ``rr_rst_n``.
+#. Start ``clk`` and ``rr_clk``.
+#. Keep ``rr_rst_n`` low for at least 8 ``rr_clk`` cycles. Keep ``rst_n``
+   low for at least 16 ``clk`` cycles and until ``rr_rst_n`` has been low for
+   8 ``rr_clk`` cycles. Until then the ``rr_clk`` side of the settings
+   crossing can hold unknown values, which the ``clk`` side would apply.
+#. Send the first register-ring frame no earlier than 8 ``rr_clk`` cycles
+   after ``rr_rst_n`` rises.
+
+After power-up either reset may come alone. A register write sent while
+``rst_n`` is low is kept and applied within 32 ``rr_clk`` cycles after
+``rst_n`` ends, so settings that must hold from the first reply should be
+written before ``rst_n`` is released. A setting written later is in force in
+the ``clk`` domain no later than 24 ``rr_clk`` cycles after its beat 2. The
+interface specification, section Resets, gives the full rules.
+
+Each D2D receiver must be reset by the same ``rst_n`` as the block, so that
+both sides restart empty with 16 credits a lane. A receiver must have room
+for 16 replies a lane, return one credit per freed reply as a one-cycle
+pulse on ``d2dD_credit[L]``, and never return more credits than it received.
+For full rate it returns the credit in the cycle after the reply was on the
+port (interface specification, section Credits).
 
 
 Test
 ----
 
-The tester must obey these rules:
+The tester sets the mode pins only while ``clk``, ``rr_clk`` and ``test_clk``
+are all stopped low. ``rst_n`` and ``rr_rst_n`` stay high in shift and
+capture.
 
-- ``test_mode`` and ``scan_en`` change only while ``clk``, ``rr_clk`` and
-  ``test_clk`` are all stopped low. The shift phases rest low when
-  ``test_clk`` is stopped low, so no clock root sees an edge when they change.
-- ``test_mode`` rises with ``test_clk`` low. The first rising edge of
-  ``test_clk`` after that gives the first ``shift_clk0`` pulse.
-- ``rst_n`` and ``rr_rst_n`` stay high in shift and capture.
-- Scan inputs are held low outside shift. Scan outputs are low whenever
-  ``scan_en`` is low.
-- There are 32 chains. ``scan_in[8k+j]`` and ``scan_out[8k+j]`` belong to
-  phase k and are timed against ``shift_clk``\ k, which the tester sees as
-  every fourth ``test_clk`` pulse starting with pulse k + 1.
-- Capture is at speed on ``clk`` and ``rr_clk`` with ``test_clk`` stopped.
+============ ============= =========== ============ ==========================
+Mode         ``test_mode`` ``scan_en`` ``mbist_en`` Running clocks
+============ ============= =========== ============ ==========================
+func         0             0           0            ``clk``, ``rr_clk``
+shift        1             1           0            ``test_clk``
+capture      1             0           0            ``clk``, ``rr_clk``
+bist         0             0           1            ``clk``, ``rr_clk``
+============ ============= =========== ============ ==========================
 
-``mbist_en`` is a quasi-static input with its own synchronizers. It may rise
-only while the block holds no reply, for example right after ``rst_n`` and
-before any slice traffic, with ``clk`` and ``rr_clk`` running. The slices see
-``ready`` low while it is high. The result is read through the register ring,
-and ``mbist_en`` low returns the macros to the function.
+Scan
+~~~~
+
+A scan test runs as follows. The netlist simulation of run top-14 used this
+sequence.
+
+#. With every clock low, raise ``test_mode``, then ``scan_en``.
+#. Shift with ``test_clk`` at 1.25 ns while ``clk`` and ``rr_clk`` stay low.
+   The generator sends every fourth ``test_clk`` pulse to one phase, so
+   ``shift_clk``\ k pulses on ``test_clk`` rising edges 4n + k + 1, counted
+   from the first rising edge after ``test_mode`` rose. The four phases are
+   1.25 ns apart, and each is high for half a ``test_clk`` period once every
+   5 ns. The chains of phase k take ``scan_in[8k+7:8k]`` and show
+   ``scan_out[8k+7:8k]`` against that phase. The simulation set the inputs
+   and read the outputs 625 ps ahead of the ``test_clk`` edge of the phase.
+   A load of the longest chain takes 2,163 phase pulses, about 10.8 us.
+#. Stop ``test_clk`` low after a whole number of rounds of four pulses, and
+   lower ``scan_en``. The generator keeps its count while ``test_mode`` is
+   high, so the next shift starts on phase 0 again.
+#. Capture with ``clk`` and ``rr_clk`` pulses while ``test_clk`` stays low.
+   The capture mode is timed at speed (909 ps and 10 ns). The simulation
+   applied one ``clk`` pulse and then one ``rr_clk`` pulse.
+#. Raise ``scan_en`` and unload while the next pattern loads. At the end,
+   lower ``scan_en`` and then ``test_mode``, which clears the generator.
+
+Scan outputs are low whenever ``scan_en`` is low, and scan inputs must be
+held low outside shift. ASAP7's scan flop has only an inverted output, so a
+chain of odd length inverts. In the simulation of run top-14, 4,210 captured
+bits were unknown, every one in a flop that loads macro read data, because
+scan does not set the macros' contents. Patterns must mask such bits.
+
+There are 32 chains with 65,511 scan flops. Chain 8k+j enters at
+``scan_in[8k+j]``, runs through the flops of top group k and then chain j of
+``u_stop``\ k, and leaves at ``scan_out[8k+j]``. No chain changes phase.
+Chain 7 of each partition passes one lockup latch, which adds no shift
+cycle. The top's segments come from its stitching report of run top-14 and
+the partition's from that of run stop-11, and the scan simulation of run
+top-14 flushed every chain at these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 16 22 36
+
+   * - Phase
+     - Ports
+     - Top flops in chain j = 0 to 7
+     - Partition flops in chain j = 0 to 7
+     - Length in flops, j = 0 to 7
+   * - 0
+     - ``scan_in/out[7:0]``
+     - 342 x 3, 341 x 5
+     - 1,821, but 1,822 for j = 3 and 7
+     - 2,163 2,163 2,163 2,163 2,162 2,162 2,162 2,163
+   * - 1
+     - ``scan_in/out[15:8]``
+     - 342 x 3, 341 x 5
+     - as phase 0
+     - 2,163 2,163 2,163 2,163 2,162 2,162 2,162 2,163
+   * - 2
+     - ``scan_in/out[23:16]``
+     - 116 x 6, 115 x 2
+     - as phase 0
+     - 1,937 1,937 1,937 1,938 1,937 1,937 1,936 1,937
+   * - 3
+     - ``scan_in/out[31:24]``
+     - 106 x 3, 105 x 5
+     - as phase 0
+     - 1,927 1,927 1,927 1,927 1,926 1,926 1,926 1,927
+
+The phases hold 17,301, 17,301, 15,496 and 15,413 scan flops, +5.6% to -5.9%
+off the quarter (run top-14).
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST tests all 170 macros. With ``clk`` and ``rr_clk`` running and
+the block holding no reply (for example right after ``rst_n`` and before any
+slice traffic), the chip raises ``mbist_en``. It is a quasi-static input with
+its own synchronizers. The slices see ``ready`` low while it is high, and
+every engine is done no later than 4,096 ``clk`` cycles after it rises.
+
+The result is read over the register ring. A read frame is three beats on
+consecutive ``rr_clk`` cycles, and beats 1 and 2 come back at ``rr_out``
+6 ``rr_clk`` cycles later replaced by the register's bits 15:0 and 31:16.
+Frames are spaced by at least one idle cycle (interface specification,
+section Register ring). The status words cross from ``clk`` in handshake
+rounds, so the chip polls ``MBIST`` until bit 0 is set. A read that shows
+done also shows the final fail bits.
+
+============================= ============== ==================================
+Register                      Beat 0         Content
+============================= ============== ==================================
+``MBIST`` of the top node     ``0x0001``     [0] all engines done, [1] any fail,
+                                             [5:2] fail of stop 0 to 3, [6] fail
+                                             of the top's engine
+``STATUS`` of stop k          ``0x1003`` +   [1] done, [2] fail of that stop
+                              k x ``0x1000``
+============================= ============== ==================================
+
+``mbist_en`` low returns the macros to the function with undefined contents.
+BIST passed on the final netlists of run top-14 from three start states, and
+faults planted in ``u_stop2`` and in ``u_overflow1.g_macro[2]`` were
+reported.
 
 
 Power
 -----
 
-The block's IR-drop budget starts at the bumps. It allows 3% per rail at 1.25
-times the heaviest power of each mode, shared out as 1.8% from the bumps to
-the partition pins and 0.6% inside the partitions. The chip must therefore
-deliver the nominal supply at the bumps. The supply is fed from package bumps
-on one 50 um array with VDD and VSS alternating, which gives 100 sites over
-the outline, 50 a rail. At the estimated functional power of 335 mW, scaled
-by 1.25, that is about 13 mA per VDD bump on average and about 21 mA over the
-partitions (estimate). Shift power is far lower and does not set the grid.
+The block's IR-drop limit is 3% per rail at 1.25 times each mode's heaviest
+power, which is 2.4% at the workload's own power. It starts at the bumps, so
+the chip must deliver the nominal supply there. The levels share it as 1.8%
+for the top (bumps to the cells and the partitions' M6 supply pins) and 0.6%
+for the partition (its pins to its cells), and their drops add. Sign-off
+analyses power and drop at the typical corner, and its percentages are of
+0.70 V (11.1 mV reads 1.59%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 26 8 10
+
+   * - Level and variant
+     - Power
+     - Worst drop, VDD and VSS
+     - Macros and partitions counted
+     - Share
+     - Run
+   * - ``rri_stop``, functional
+     - 69.4 mW
+     - 0.41%, 0.37%
+     - 40 macros at 1.0 mW (40.2 mW)
+     - 0.6%
+     - stop-11
+   * - ``rri_stop``, shift
+     - 8.56 mW
+     - 0.074%, 0.066%
+     - 40 macros at 0.05 mW (2.01 mW)
+     - 0.6%
+     - stop-11
+   * - ``rri_top``, functional
+     - 325.1 mW
+     - 1.59%, 1.54%
+     - 4 partitions at 69.39 mW and 10 macros at 1.0 mW (287.5 mW)
+     - 1.8%
+     - top-14
+   * - ``rri_top``, shift
+     - 48.87 mW
+     - 0.47%, 0.42%
+     - 4 partitions at 8.556 mW and 10 macros at 0.05 mW
+     - 1.8%
+     - top-13
+
+The functional workload has every lane injecting under full traffic, and the
+shift workload shifts pseudo-random data through every chain. The top's own
+cells draw 37.5 mW of the functional figure. The top's functional drop and
+the partition's add to 2.00% against 2.4%. Capture and BIST power were not
+measured. The shift figures of the top come from run top-13 and will be
+replaced by those of the whole sign-off of top-14.
+
+On top-14 the worst functional drop is at the partitions' supply pins
+(``u_stop0`` for VDD, ``u_stop3`` for VSS), where sign-off feeds each
+partition's whole current. Every row of the top now starts and ends on an M5
+strap pair, so no cell draws its current along the cell rails to a distant
+via. In the partition the worst point of each rail is a row end beside a
+macro halo (section Open items).
+
+We assume package bumps on one array at 50 um with the rails alternating, so
+each rail's bumps form a checkerboard 70.7 um apart. The grid stage of run
+top-14 placed 19 columns by 5 rows, at x = 31.68 to 931.68 um and y = 33.82
+to 233.82 um, 48 of them VDD (where row plus column is even) and 47 VSS. We
+assume a 16 um pad at each site, which lies over three M9 straps of its net
+and connects them. At 1.25 times 325.1 mW and 0.70 V a VDD bump carries
+12.1 mA on average (estimate).
+
+The chip's bumps must reach the M9 straps, which the abstract gives as the
+supply pins. They run north to south, 1.6 um wide, in VDD and VSS pairs
+1.0 um apart at a pitch of 5.2 um across the outline. Below them the block's
+own mesh has M8 straps of the same size and pitch running east to west, M7
+pairs of 0.544 um at 1.536 um over each partition, and M5 straps of 0.12 um
+in pairs every 5.4 um. The partition's own supply pins are on M6.
+
+
+Estimates
+---------
+
+The register-file macro has a typical timing view only, and its power is a
+given figure rather than a model. These figures rest on them and are
+estimates:
+
+- Every arc through a macro in sign-off, in flat timing and in the Liberty
+  views at SS, TT and FF. Every corner reads the one typical view, and the
+  constraints derate its delays by 10% instead of 5%. The partition's
+  constraints also grow its setup and hold checks by 10%, and the top's do
+  not.
+- All power and drop figures above. The macros count 1.0 mW each in
+  functional mode and 0.05 mW in shift, without the clock-pin energy of their
+  Liberty (about 6 mW at 1.1 GHz). They make up about 170.8 mW of the
+  block's 325.1 mW (4 x 40.2 mW in the partitions and 10.0 mW at the top,
+  run top-14).
+- The bump current derived from them.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository:
+``make handoff`` gathers the views of each level in ``build/handoff/rri_top/``
+and ``build/handoff/rri_stop/``, and writes ``build/handoff/manifest.txt``
+with the file, its sha256 and its source. The top's views come from the
+layout of run top-14 and the partition's from run stop-11. Every layout view
+comes from the final stage, which follows the hold ECO and adds the filler
+cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 42 40
 
    * - View
-     - Content
-   * - GDS
-     - Merged layout of the top with the four partitions and the macros.
-   * - LEF
-     - Outline, pins on their edges and layers, power on M8 and M9, and
-       routing blockages up to M7.
-   * - Liberty
-     - Timing views at SS, TT and FF, each written with one corner loaded.
-       They follow the functional constraints with ``scan_en`` free, so the
-       scan outputs have clock-to-output arcs; ``test_mode`` and
-       ``mbist_en`` are held at their functional values, and the scan inputs
-       are held low and carry no check. A view has no logic function, so in
-       the other modes the integrator holds what the mode holds.
-   * - Netlist
-     - Routed Verilog netlists of the top and of ``rri_stop``.
-   * - SPEF
-     - Parasitics of the top and of each partition.
-   * - SDC
-     - Constraints by mode (func, shift, capture, bist).
+     - Built from
+     - Leaves out
+   * - ``LEVEL.gds``
+     - The final DEF streamed with the kit's cell layouts. At the top the
+       partition's own stream fills each of the four ``rri_stop`` cells.
+     - The register file ``fakeregfile_128x64`` has no drawn layout in the
+       kit and stays an empty cell (40 in each partition, 10 at the top).
+       The stream writes its time into the file, so two streams of one
+       database differ, and the manifest's sha256 names the bytes handed
+       over.
+   * - ``LEVEL.lef``
+     - An abstract of the final database with every occupied layer bloated:
+       outline, signal pins, supply pins (M9 at the top, M6 in the
+       partition), and a blockage over the whole outline on each layer that
+       the level uses.
+     - Everything inside the outline. No parasitics or constraints are
+       involved.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing models of the final database, one corner a session, with
+       propagated clocks and the level's own extraction of the final stage.
+       The constraints are the views' own, which are the functional
+       constraints with ``scan_en`` free and the common file without
+       ``set_driving_cell``. The views therefore carry the clock to
+       ``scan_out`` arcs (455 ps outside at the top, 500 ps in the
+       partition). At the top the partitions count by their own timing
+       models of the same corner.
+     - Every mode but func: no ``test_clk`` or phase arcs and no shift,
+       capture or BIST timing. ``test_mode`` and ``mbist_en`` are held at 0
+       and the scan inputs low, so those pins carry no check. No power, no
+       noise data and no logic function. The macro arcs come from the
+       typical-only view at every corner (section Estimates), and one RC rule
+       file serves all three corners.
+   * - ``LEVEL.v``
+     - The final database's netlist, written before extraction, with scan
+       stitched and every ECO cell.
+     - Filler and tap cells and the supply connections. At the top the
+       partitions are ``rri_stop`` instances, whose netlist is the
+       partition's view. No model of the register file.
+   * - ``LEVEL.spef``
+     - The flow's extraction of the final database with the kit's one RC
+       rule file.
+     - At the top, the nets inside the partitions, which are in the
+       partition's SPEF. Sign-off extracts its own parasitics at SS and FF,
+       and the two differ: on the wide phase lines sign-off timed two
+       sections at 86 and 109 ps at FF where this extraction gave 60 and
+       64 ps (run top-13).
+   * - ``LEVEL.common.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,
+       ``LEVEL.capture.sdc``, ``LEVEL.bist.sdc``
+     - The constraints of each mode, exactly as the repository keeps them.
+       Each mode's file sets the mode and reads the common file.
+     - The sign-off command's SDC helper, which defines ``at_mean_arrival``
+       and which the common file reads from the command's installation
+       (``/opt/signoff/sdc.tcl``). Integration needs it beside the files. The
+       files also use OpenSTA's own Tcl, so they load only in an
+       OpenSTA-based timer. The top's mode files read the common file beside
+       them, while the partition's read ``constraints/rri_stop.common.sdc``
+       from the working directory. The layout mode's and the views'
+       constraints are not handed off.
 
-The macro has a typical timing view only, so every timing figure through an
-SRAM in these views carries a 10% derate and is an estimate.
+The partition's sign-off (run stop-11) judged the stream whose sha256 begins
+``76d223c0``. The top's power, IR and levels run on top-14 read the same
+stream.
+
+
+Open items
+----------
+
+The block is not signed off. These items are open.
+
+- No whole sign-off run has finished on top-14. Its timing, electrical,
+  power, IR and levels checks pass (setup +34.3 ps at SS, hold +6.0 ps at FF,
+  electrical 25 of 25, 325.1 mW with 1.59% and 1.54%). The DRC, LVS, clock,
+  constraint and exception checks and the shift variant's power and drop will
+  come from the whole run. On top-13 all of these passed except DRC, which
+  stays open on the tool row below, and the shift variant read 48.87 mW with
+  0.47% and 0.42%.
+- DRC at the top is open on a tool row. The deck draws the macros' LEF pins
+  only for the top's own ten macros, so the partition's via pads on the
+  supply rails of its 160 macros read as 96 nm M4 and break M4.W.3. There
+  were 2,854 markers, every one inside a partition macro's outline (run
+  top-13). The partition's own DRC, which draws its macros, passes (run
+  stop-11). The deck draws a sample of each die's windows, 485 of 2,425 at
+  the top and 69 of 345 in the partition, and the other windows were not
+  checked.
+- The partition's constraints hold budgets for the top that the layout does
+  not keep (record "Budgets against the layout", top-13 with stop-11). The
+  top's part of a slice input takes up to 106.6 ps and of ``slice*_ready``
+  99.6 ps against 70 ps. The hold side of ``u_stop3``'s ring, register-ring
+  and BIST outputs misses by up to 40.8 ps. The scan output budget misses by
+  757.6 ps, since it leaves nothing for the top's wire. The partition's own
+  driving cell and 10 fF load are kinder than the top's. The partition's
+  sign-off is therefore optimistic at those ports. Flat timing times every
+  one of them and passes.
+- The partition's worst drop (0.41% functional, 0.074% shift, run stop-11)
+  is at row ends, where two SRAM clock leaves share a rail stub of about
+  1.6 um before the first via. A strap pair at each such row edge would take
+  the functional figure to about 0.29% (an estimate on an edited copy). The
+  fix needs a new partition layout and is not made.
+- The tree stage's estimate of the partitions' lead in shift is not precise.
+  On routed layouts the lead read up to 47 ps more than the estimate (trial
+  top-13l), since it depends on how the router lays the wide phase lines.
+  Flat clock checks hold the routed lead to the constraints' 40 ps bound,
+  and partition 1 stands at 38.0 ps on top-14, 2 ps under it.
+- Sign-off's extraction times the phase lines slower at FF than the flow's.
+  In top-13 this left a hold miss of 36.8 ps at FF, in shift, into the first
+  stage of the settings handshake's request synchronizer. On top-14 the hold
+  ECO places eight ``BUFx2`` ahead of that stage, and sign-off reads no shift
+  hold path under +7.0 ps at FF. Other paths that cross between a phase line
+  and a delay chain are checked by sign-off alone. The ECO otherwise repairs
+  only the ends that miss its 4 ps margin, with buffers, and placed 75 cells
+  on top-14.
+- The global route leaves one edge over its reserve on top-14, with free
+  tracks, which the detailed router cleared.
+- The GDS rules follow file dates, and a build that streams the partition's
+  GDS again after its sign-off breaks the link that the top's sign-off checks
+  (run top-13). The manifest's sha256 shows which stream was handed over.
+- The partition's timing views hold the scan inputs low, so sign-off at the
+  top does not time the chains' entry into the partitions. Flat timing in
+  shift does, with hold of +5.4 ps or more at FF over the whole block (run
+  top-14).
+- In the layout mode the first stages of the two reset synchronizers stay
+  unconstrained, since their D is the asynchronous reset input, and outside
+  shift so does the shift-clock generator, since ``test_clk`` does not run.
+- The testbench's throughput goal (7,600 replies per 1,000 cycles, 7,935
+  measured) does not scale with ``LANES``, so the workload run can meet it
+  only at ``LANES`` = 4.
