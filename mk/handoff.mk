@@ -40,9 +40,9 @@ $(BUILD)/rri_top/rri_top_%.lib: $(BUILD)/rri_top/final.odb $(BUILD)/rri_top/view
 
 # GATHERING
 # Layout, abstract and timing views come from each level's build folder; the
-# netlist and SPEF are the final stage's own. The constraints go as they are:
-# each mode's file reads the common one beside it, and the port budgets read
-# the sign-off command's SDC helper.
+# netlist and SPEF are the final stage's own. The constraints go as they are,
+# but each mode's file reads the common one from beside itself, as the top's
+# already do; the port budgets read the sign-off command's SDC helper.
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
@@ -57,7 +57,7 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb
 	cp $(BUILD)/$(1)/final.spef $$@
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	sed -e 's|^source constraints/\($(1)\.common\.sdc\)$$$$|source [file join [file dirname [info script]] \1]|' $$< > $$@
 $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef:
 	@mkdir -p $$(@D)
 	cp $$< $$@

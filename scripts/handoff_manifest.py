@@ -19,7 +19,7 @@ def views(level):
     yield f"{level}.v", "final netlist, written before extraction, without filler and tap cells"
     yield f"{level}.spef", "the final stage's extraction with the kit's RC rules"
     for mode in MODES:
-        yield f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc as committed"
+        yield f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc, sourcing the common file from beside it"
 
 
 def digest(path):
