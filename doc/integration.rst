@@ -573,16 +573,15 @@ cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
        64 ps (run top-13).
    * - ``LEVEL.common.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,
        ``LEVEL.capture.sdc``, ``LEVEL.bist.sdc``
-     - The constraints of each mode, exactly as the repository keeps them.
-       Each mode's file sets the mode and reads the common file.
+     - The constraints of each mode as the repository keeps them. Each
+       mode's file sets the mode and reads the common file from its own
+       folder (the partition's copies are edited to do so).
      - The sign-off command's SDC helper, which defines ``at_mean_arrival``
        and which the common file reads from the command's installation
        (``/opt/signoff/sdc.tcl``). Integration needs it beside the files. The
        files also use OpenSTA's own Tcl, so they load only in an
-       OpenSTA-based timer. The top's mode files read the common file beside
-       them, while the partition's read ``constraints/rri_stop.common.sdc``
-       from the working directory. The layout mode's and the views'
-       constraints are not handed off.
+       OpenSTA-based timer. The layout mode's and the views' constraints are
+       not handed off.
 
 The partition's sign-off (run stop-11) judged the stream whose sha256 begins
 ``76d223c0``. The top's power, IR and levels run on top-14 read the same
