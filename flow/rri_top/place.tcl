@@ -88,7 +88,7 @@ foreach name $generator_cells {
 puts "shift-clock generator: $index cells held at x [format %.2f [um $generator_x]] um, y [format %.2f [um $generator_y]] um"
 
 # D2D OUTPUT REGISTERS
-# The 2,312 registers that drive the D2D outputs, each through its inverter,
+# The 2,568 registers that drive the D2D outputs, each through its inverter,
 # are held beside their pins at the east edge, in the row of the pin, packed
 # west from the row's end. Left to global placement they stood up to 140 um
 # from their pins behind three repeaters, and a placement moved by a change of
