@@ -9,8 +9,8 @@ HANDOFF_SDC := common func shift capture bist
 HANDOFF_VIEWS = $(1).gds $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v $(1).spef $(HANDOFF_SDC:%=$(1).%.sdc)
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call HANDOFF_VIEWS,$(level))))
 
-.PHONY: handoff views-rri_top
-handoff: $(HANDOFF_DIR)/manifest.txt
+.PHONY: handoff views-rri_top check-pins-rri_top
+handoff: check-pins-rri_top $(HANDOFF_DIR)/manifest.txt
 views-rri_top: $(BUILD)/rri_top/rri_top.lef $(HANDOFF_CORNERS:%=$(BUILD)/rri_top/rri_top_%.lib)
 
 # TOP VIEWS
@@ -37,6 +37,11 @@ $(BUILD)/rri_top/rri_top_%.lib: $(BUILD)/rri_top/final.odb $(BUILD)/rri_top/view
 	LIB_FILES="$($*_LIB_FILES) $(BUILD)/rri_stop/rri_stop_$*.lib" \
 	$(PNR_CMD) flow/handoff_views.tcl > $(BUILD)/rri_top/logs/view_$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/rri_top/logs/view_$*.log; exit 1; }
+
+# PIN CHECK
+# The top's abstract against the floorplan's pin edges and the bump layer.
+check-pins-rri_top: $(BUILD)/rri_top/rri_top.lef scripts/check_pins_lef.py
+	python3 scripts/check_pins_lef.py $<
 
 # GATHERING
 # Layout, abstract and timing views come from each level's build folder; the

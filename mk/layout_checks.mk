@@ -178,3 +178,6 @@ check-layout-cases: $(call mended_only,$(call case_libs,SS) $(call case_libs,FF)
 	$(OPENROAD_CMD) scripts/check_floorplan.tcl > $(LAYOUT_CASE_DIR)/floorplan.log 2>&1 \
 	  && echo 0 > $(LAYOUT_CASE_DIR)/floorplan.status || echo $$? > $(LAYOUT_CASE_DIR)/floorplan.status
 	$(call expect_failure,$(LAYOUT_CASE_DIR)/floorplan.log,$(LAYOUT_CASES)/floorplan_case.expected)
+	@$(PYTHON_EXE) scripts/check_pins_lef.py $(LAYOUT_CASES)/pins_case.lef > $(LAYOUT_CASE_DIR)/pins.log 2>&1 \
+	  && echo 0 > $(LAYOUT_CASE_DIR)/pins.status || echo $$? > $(LAYOUT_CASE_DIR)/pins.status
+	$(call expect_failure,$(LAYOUT_CASE_DIR)/pins.log,$(LAYOUT_CASES)/pins_case.expected)

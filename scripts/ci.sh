@@ -63,6 +63,7 @@ step scan-sim make gatesim-scan
 step mbist-sim make gatesim-mbist
 step flat-timing make flat-timing
 step flat-clocks make flat-clocks
+step pins-rri_top make check-pins-rri_top
 
 # OWN CHECKS ON BAD INPUTS
 step layout-cases make check-layout-cases
