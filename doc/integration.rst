@@ -12,10 +12,9 @@ the register map are in the interface specification.
 The top's layout is run top-14 (scripts of commit 22b3d61) and the
 partition's is run stop-11 (commit f962b72). Flat figures time the top with
 the four partition netlists and their parasitics. Sign-off figures time the
-top against the partition's timing views. Where top-14 has not yet been
-through a check, we give the figure of run top-13 and name it, so that it
-can be replaced when the whole sign-off of top-14 has run. The block is not
-signed off (section Open items).
+top against the partition's timing views. The partition is signed off. The
+top's whole sign-off run on top-14 passes every check but DRC, which stays
+open on a tool row, so the block is not signed off (section Open items).
 
 
 Pins
@@ -137,7 +136,8 @@ Clock        SS       TT       FF
 ============ ======== ======== ========
 
 The partition's port registers lie within 25.5 ps of that mean at SS
-(sign-off limit 45.45 ps, run stop-11).
+(sign-off limit 45.45 ps, run stop-11), and the top's ``clk`` port registers
+within 27.9 ps of the top's (run top-14).
 
 
 Port budgets
@@ -454,18 +454,17 @@ analyses power and drop at the typical corner, and its percentages are of
      - 1.8%
      - top-14
    * - ``rri_top``, shift
-     - 48.87 mW
-     - 0.47%, 0.42%
+     - 48.84 mW
+     - 0.43%, 0.40%
      - 4 partitions at 8.556 mW and 10 macros at 0.05 mW
      - 1.8%
-     - top-13
+     - top-14
 
 The functional workload has every lane injecting under full traffic, and the
 shift workload shifts pseudo-random data through every chain. The top's own
 cells draw 37.5 mW of the functional figure. The top's functional drop and
 the partition's add to 2.00% against 2.4%. Capture and BIST power were not
-measured. The shift figures of the top come from run top-13 and will be
-replaced by those of the whole sign-off of top-14.
+measured.
 
 On top-14 the worst functional drop is at the partitions' supply pins
 (``u_stop0`` for VDD, ``u_stop3`` for VSS), where sign-off feeds each
@@ -532,9 +531,8 @@ cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
        partition's own stream fills each of the four ``rri_stop`` cells.
      - The register file ``fakeregfile_128x64`` has no drawn layout in the
        kit and stays an empty cell (40 in each partition, 10 at the top).
-       The stream writes its time into the file, so two streams of one
-       database differ, and the manifest's sha256 names the bytes handed
-       over.
+       The stream carries no time stamps, so a stream of the same database
+       gives the same bytes, and the manifest's sha256 names them.
    * - ``LEVEL.lef``
      - An abstract of the final database with every occupied layer bloated:
        outline, signal pins, supply pins (M9 at the top, M6 in the
@@ -583,9 +581,10 @@ cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
        OpenSTA-based timer. The layout mode's and the views' constraints are
        not handed off.
 
-The partition's sign-off (run stop-11) judged the stream whose sha256 begins
-``76d223c0``. The top's power, IR and levels run on top-14 read the same
-stream.
+The partition's sign-off (run stop-11) judged a stream of the same final
+DEF written with time stamps (sha256 ``76d223c0...``), which the top's
+sign-off of top-14 also read. A stream from a clean checkout (``99ef916c...``)
+differs from it in the time-stamp records alone.
 
 
 Open items
@@ -593,18 +592,11 @@ Open items
 
 The block is not signed off. These items are open.
 
-- No whole sign-off run has finished on top-14. Its timing, electrical,
-  power, IR and levels checks pass (setup +34.3 ps at SS, hold +6.0 ps at FF,
-  electrical 25 of 25, 325.1 mW with 1.59% and 1.54%). The DRC, LVS, clock,
-  constraint and exception checks and the shift variant's power and drop will
-  come from the whole run. On top-13 all of these passed except DRC, which
-  stays open on the tool row below, and the shift variant read 48.87 mW with
-  0.47% and 0.42%.
 - DRC at the top is open on a tool row. The deck draws the macros' LEF pins
   only for the top's own ten macros, so the partition's via pads on the
   supply rails of its 160 macros read as 96 nm M4 and break M4.W.3. There
-  were 2,854 markers, every one inside a partition macro's outline (run
-  top-13). The partition's own DRC, which draws its macros, passes (run
+  were 2,784 markers, every one inside a partition macro's outline (run
+  top-14). The partition's own DRC, which draws its macros, passes (run
   stop-11). The deck draws a sample of each die's windows, 485 of 2,425 at
   the top and 69 of 345 in the partition, and the other windows were not
   checked.
@@ -637,9 +629,6 @@ The block is not signed off. These items are open.
   on top-14.
 - The global route leaves one edge over its reserve on top-14, with free
   tracks, which the detailed router cleared.
-- The GDS rules follow file dates, and a build that streams the partition's
-  GDS again after its sign-off breaks the link that the top's sign-off checks
-  (run top-13). The manifest's sha256 shows which stream was handed over.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry into the partitions. Flat timing in
   shift does, with hold of +5.4 ps or more at FF over the whole block (run

@@ -67,4 +67,4 @@ top-13k,rri_top,"before 85a1703, trial",detailed route,2.9,0,4.6,0,0,5849.1,,top
 top-13l,rri_top,"before 85a1703, trial",detailed route,17.2,0,5.4,2,0,5772.2,,top-13-closure,"top-13j with the ECO on buffers: flat timing passes, D2D outputs beyond the 20 worst; partition 1 leading by 64.9 ps against 50"
 top-13,rri_top,85a1703,detailed route,30.0,0,4.6,0,0,5849.3,,top-13-closure,"D2D registers at their pins, rows on strap pairs, a stated 40 ps shift-lead bound, a lean hold ECO: flat checks and own checks pass; whole sign-off SIGNOFF FAIL on IR drop (stacks taken off the macros), one shift hold path (-36.8 ps at FF) and one slew (0.337 ns)"
 top-14a,rri_top,"before 22b3d61, trial",detailed route,5.7,0,4.5,1,0,5863.9,,top-13-closure,"four BUFx2 at the request synchronizer: sign-off hold -6.9 ps at FF in shift there; electrical and power pass"
-top-14,rri_top,22b3d61,detailed route,5.7,0,4.4,1,0,5864.2,,top-13-closure,"top-13 with the stacks back, a hold ECO at the request synchronizer and slew buffers on extracted wires: flat and own checks pass; sign-off checks of timing, electrical rules, power and IR drop pass (setup +34.3 ps, hold +6.0 ps, 1.59% at 325.1 mW); no whole run"
+top-14,rri_top,22b3d61,detailed route,5.7,0,4.4,1,0,5864.2,,top-14-signoff,"top-13 with the stacks back, a hold ECO at the request synchronizer and slew buffers on extracted wires: flat and own checks pass; whole sign-off SIGNOFF OPEN, 28 passed, DRC tool row open (setup +34.3 ps, hold +6.0 ps, 1.59% at 325.1 mW); a clean rebuild gives the same final DEF"

@@ -17,17 +17,17 @@ rri_stop-func,wire_length_um,1.05518e+06
 rri_stop-shift,power_mw,8.55586
 rri_top-func,bench_egress_replies_per_kcycle,7935
 rri_top-func,bench_overflow_drain_cycles,111
-rri_top-func,cell_area_um2,5849.28
+rri_top-func,cell_area_um2,5864.18
 rri_top-func,core_area_um2,219959
 rri_top-func,die_area_um2,232016
 rri_top-func,excepted_endpoints,205
 rri_top-func,exceptions,12
-rri_top-func,hold_slack_ns,-0.036801
+rri_top-func,hold_slack_ns,0.005993
 rri_top-func,max_delays_ns,0.909
 rri_top-func,period_ns,0.909
-rri_top-func,power_mw,47.6291
-rri_top-func,setup_slack_ns,0.045532
+rri_top-func,power_mw,325.069
+rri_top-func,setup_slack_ns,0.034338
 rri_top-func,synth_cells,21571
 rri_top-func,timed_endpoints,113285
-rri_top-func,wire_length_um,1.36683e+06
-rri_top-shift,power_mw,48.8747
+rri_top-func,wire_length_um,1.37068e+06
+rri_top-shift,power_mw,48.8385

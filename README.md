@@ -15,34 +15,30 @@ full scan on four staggered 200 MHz shift phases and memory BIST.
 The design is **not signed off**. Both levels are routed to GDS at full size
 (`LANES` = 4). The partition `rri_stop` is signed off (SIGNOFF PASS, run
 stop-11, whose sign-off was run again with the locked outline goals), and its
-shift variant passes power and IR drop. The top's layout (run top-14) meets
-every flat timing and flat clock target in its own checks. Its whole sign-off
-has not been run: the whole run on the layout before it (run top-13) ended
-on SIGNOFF FAIL on IR drop, one hold path, one slew and a partition GDS
-streamed again after its own run; top-14 mends the first three, the judged
-GDS was put back, and sign-off's timing, electrical, power and IR checks on
-top-14 pass (setup +34.3 ps, hold +6.0 ps, electrical 25 of 25, IR drop
-1.59% at 325.1 mW). The DRC row that the sign-off command itself gets wrong
-(a tool row, Open items) stays open at the top.
+shift variant passes power and IR drop. The top's whole sign-off on its
+current layout (run top-14) ends on SIGNOFF OPEN, with every check passing
+but the DRC row that the sign-off command itself gets wrong (a tool row, Open
+items); its shift variant passes power and IR drop. The top meets every flat
+timing and flat clock target in its own checks. A rebuild of both levels from
+a clean checkout gives the same final layouts, byte for byte.
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures are from commit 22b3d61 (run top-14; sign-off of timing, electrical
-rules, power and IR drop, and the own checks) and commit 85a1703 (run top-13,
-the whole sign-off run, for the checks that top-14 did not change) and, for
-the partition, from commit f962b72 (run stop-11, whose sign-off was run again
-with the locked outline goals); each names its run record in `runs/` (table
-in `runs/index.rst`). "Flat" figures time the top with the four partition
-netlists and their parasitics (`make flat-timing flat-clocks`); sign-off
-itself times the top against the partition's Liberty view.
+Figures are from commit 22b3d61 (run top-14: the whole sign-off run and the
+own checks) and, for the partition, from commit f962b72 (run stop-11, whose
+sign-off was run again with the locked outline goals); each names its run
+record in `runs/` (table in `runs/index.rst`). "Flat" figures time the top
+with the four partition netlists and their parasitics (`make flat-timing
+flat-clocks`); sign-off itself times the top against the partition's Liberty
+view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top sign-off +34.3 ps (top-14, checks of timing only), layout gate +31.3 ps; flat +28.2 ps (func, capture, bist), +159.2 ps (shift) | stop-11, top-14 |
-| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top sign-off +6.0 ps at FF (top-14), layout gate +5.5 ps at FF; flat +10.5 ps at FF (func), +18.4 ps (SS) and +5.4 ps (FF) in shift | stop-11, top-14 |
+| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +23.5 ps; rri_top sign-off +34.3 ps, layout gate +31.3 ps; flat +28.2 ps (func, capture, bist), +159.2 ps (shift) | stop-11, top-14 |
+| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +8.1 ps at FF; rri_top sign-off +6.0 ps at FF, layout gate +5.5 ps at FF; flat +10.5 ps at FF (func), +18.4 ps (SS) and +5.4 ps (FF) in shift | stop-11, top-14 |
 | clock insertion from `clk` | 650 ps | 610.4 ps flat | top-14 |
 | clock insertion from `test_clk` | 765 ps | 676.1 ps flat | top-14 |
 | skew, flat | 120 ps | 84.9 ps; top flops 14.0 ps ahead of the partitions' register mean (limit 30 ps) | top-14 |
@@ -53,7 +49,7 @@ itself times the top against the partition's Liberty view.
 | scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,163 flops flushed, second pattern intact, no clock root high at the 6 mode changes; 4,210 captured bits from macro read data masked | top-14 (`make gatesim-scan`) |
 | memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-14 (`make gatesim-mbist`) |
 | static IR drop, partition share | 0.6% | 0.41% at 69.4 mW (functional), 0.07% at 8.56 mW (shift) | stop-11 |
-| static IR drop, top share | 1.8% | VDD 1.59%, VSS 1.54% at 325.1 mW (functional), both at partition supply pins, no longer at a rail end; 0.47% and 0.42% at 48.9 mW (shift, top-13) | top-14 |
+| static IR drop, top share | 1.8% | VDD 1.59%, VSS 1.54% at 325.1 mW (functional), both at partition supply pins, no longer at a rail end; 0.43% and 0.40% at 48.8 mW (shift) | top-14 |
 | routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 1 global-route edge over its reserve (with free tracks) before detailed routing, 0 router faults | stop-11, top-14 |
 | equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-11, top-14 |
 | throughput | 7,600 replies per kcycle | 7,935 | bench run test=workload |
@@ -68,46 +64,35 @@ itself times the top against the partition's Liberty view.
 ## Sign-off
 
 The whole `signoff run signoff/rri_top.toml -j 8 --record` on the layout of
-run top-13 (commit 85a1703, signoff 1.6d) ended on
+run top-14 (commit 22b3d61, signoff 1.6d, 2 h 22 min) ended on
 
-    SIGNOFF FAIL rri_top-func (not signed off): 24 passed; failed: ir, slack,
-    electrical, levels; open: drc; not applicable: frozen, antenna, rebuilt,
-    faults, record
+    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not
+    applicable: frozen, antenna, rebuilt, faults, record
 
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass |
-| placement, crossings, lvs (7 of 7), grid, power, macros, parasitics, corners | pass |
-| exceptions (3 of 3), clocks (38 of 38), constrained (33 of 33), sdc (40 of 40), routing (6 of 6), goals (2 of 2) | pass; die area 232,016 um2 against 232,100 um2 |
-| levels | fail: the partition's GDS had been streamed again after its own run, and the stream carries its write time, so the bytes that run judged were gone; sign-off then counted the partitions at no power (47.63 mW in all) |
-| drc | open: M4.W.3, 2,854 markers, every one inside the partitions' register-file macros, a tool row (Open items) |
-| electrical (21 of 25) | fail: 0.337 ns of slew at a repair buffer of the `scan_en` tree (limit 0.32 ns) |
-| slack (70 of 72) | fail: hold in shift, -36.8 ps at FF, into the first stage of the settings handshake's request synchronizer |
-| ir | fail: VDD 3.25%, VSS 2.11% at an overflow macro, whose supply stacks the grid stage had taken off, with the partitions' current left out |
-
-Run top-14 (commit 22b3d61) mends the first three (record "rri_top 13 and
-14: closure"). On its layout, with the partition's judged GDS put back,
-`signoff run signoff/rri_top.toml --only slack,electrical` and
-`--only power,ir,levels` pass:
-
-| check | result |
-|---|---|
+| placement, crossings, grid, macros, parasitics, corners, levels, goals | pass; die area 232,016 um2 against 232,100 um2 |
 | slack (72 of 72) | pass: setup +34.3 ps (SS), hold +6.0 ps (FF, from `slice0_valid` into `u_stop0`) |
-| electrical (25 of 25) | pass |
-| power, ir, levels | pass: 325.1 mW with each partition at its own run's 69.39 mW; VDD 1.59% and VSS 1.54% at partition supply pins (limit 1.8%) |
+| electrical (25 of 25), clocks (38 of 38) | pass; `clk` port skew 27.9 ps at SS (limit 45.45 ps) |
+| power, ir | pass: 325.1 mW with each partition at its own run's 69.39 mW; VDD 1.59% and VSS 1.54% at partition supply pins (limit 1.8%) |
+| lvs (7 of 7), routing (6 of 6) | pass |
+| exceptions (3 of 3), constrained (33 of 33), sdc (40 of 40) | pass |
+| drc | open: M4.W.3, 2,784 markers, every one inside the partitions' register-file macros, a tool row (Open items) |
 
-Its DRC, LVS, clock, constraint and exception checks were not run on top-14;
-those of top-13 passed but for the DRC tool row.
+The shift variant on the same layout (`-D variant=shift --only power,ir
+--record`) passes power and IR drop: 48.84 mW with the partitions at their own
+shift run's 8.556 mW, 0.43% (VDD) and 0.40% (VSS).
 
-The shift variant of top-13 (`-D variant=shift --only power,ir --record`)
-passed power and IR drop: 48.87 mW with the partitions at their own shift
-run's 8.556 mW, 0.47% (VDD) and 0.42% (VSS). The partition's whole run
-(stop-11) ends on SIGNOFF PASS, again with the locked outline goals
-(32,361 um2 against 32,400 um2), and its shift variant passes power and IR
-drop (8.56 mW, 0.074% and 0.066%).
+The partition's whole run (stop-11) ends on SIGNOFF PASS, again with the
+locked outline goals (32,361 um2 against 32,400 um2), and its shift variant
+passes power and IR drop (8.56 mW, 0.074% and 0.066%). The top's run read the
+partition's stream that the partition's run judged.
 
-The top is not signed off: no whole run covers its current layout, and the
-DRC tool row stands.
+The top is not signed off while the DRC tool row stands. Its stand-in is the
+partition's own DRC, which passes. The record "rri_top 14: whole sign-off and
+a clean rebuild" holds the run, and the record "rri_top 13 and 14: closure"
+the failed whole run on top-13 that led to top-14.
 
 ## Open items
 
@@ -116,18 +101,12 @@ Listed with their figures in `signoff/pending`, except where noted.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
-  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,854
-  markers in run top-13, every one inside a partition macro's outline). The
+  those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,784
+  markers in run top-14, every one inside a partition macro's outline). The
   partition's own DRC, which draws them, passes (run stop-11) and is the
-  stand-in. This is a tool row, tried again with sign-off 1.6d in run top-13.
+  stand-in. This is a tool row, tried again with sign-off 1.6d in run top-14.
   The deck draws a sample of each die's windows: 485 of 2,425 at the top and
   69 of 345 in the partition. The other windows were not checked.
-- The top's current layout (run top-14) has had no whole sign-off run. It is
-  built anew from the grid stage on, so its placement and trees differ from
-  those of run top-13, whose whole run failed only on the three items that
-  top-14 mends. Sign-off's timing, electrical, power and IR checks were run
-  on top-14 (Sign-off below); its DRC, LVS, clock, constraint and exception
-  audits were not.
 - The partition's constraints hold budgets for the top that the layout does
   not keep (run record "Budgets against the layout", top-13 with stop-11):
   the top's part of a slice input takes up to 106.6 ps and of `slice*_ready`
@@ -158,18 +137,13 @@ Listed with their figures in `signoff/pending`, except where noted.
   router cleared. The route stage reports them and goes on. Taking the supply
   stacks off the overflow macros cleared them but cost 3.2% of IR drop (run
   top-13).
-- The GDS rules follow file dates, and the stream writes its time into the
-  file, so a build that streams the partition's GDS again after its sign-off
-  breaks the link that the top's sign-off checks (levels) and drops the
-  partitions' power from the top's (run top-13). The judged GDS was copied
-  back into the build folder for the runs on top-14; the rules are not
-  mended yet.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry from the top's registers into each
   partition. Flat timing in shift does, at SS and FF.
-- The hand-off views of the partition (LEF, Liberty, netlist, SPEF, SDC) are
-  built but not gathered by `make handoff`, which gathers the top's views
-  and the partition's GDS.
+- No release is declared. `make -k signoff` has not yet been run whole from
+  a clean checkout; the figures above come from the runs named, on layouts
+  that a build from a clean checkout repeats byte for byte (record "rri_top
+  14: whole sign-off and a clean rebuild").
 - Bench weaknesses: the throughput goal (7,600 replies per kcycle) does not
   scale with `LANES`, so the workload run can only meet it at 4; survivors
   that no test at the top reaches are listed in the design review.
@@ -200,14 +174,20 @@ endpoints, unmatched constraints, illegal macros, unconnected supplies,
 unrouted nets, router faults and negative slack, each failing unless
 `signoff/pending` lists it), hold-buffer and SLVT shares, equivalence of both
 final netlists, the chip's scan chains and phases, the scan and BIST netlist
-simulations, flat timing and clocks, and every own check on its bad input. It
-ends on a line `N passed, N failed`.
+simulations, flat timing and clocks, the top's pins against the floorplan,
+and every own check on its bad input. It ends on a line `N passed, N failed`.
 
-`make route` builds both levels, `make handoff` gathers the top's GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, and
-`make signoff` runs the sign-off command on each level (the partition first,
-with both power variants) and then the own scripts. A whole sign-off of one
-level takes one to two and a half hours. The tools that each step uses are
+`make route` builds both levels. `make handoff` gathers each level's GDS,
+LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of every mode
+in `build/handoff/rri_top/` and `build/handoff/rri_stop/`, checks the top's
+pins against the floorplan, and writes `build/handoff/manifest.txt` with each
+file's sha256 and source; the integration notes describe each view.
+`make -k signoff` runs the sign-off command on each level, the partition
+first with both power variants, then every own script and the hand-off; `-k`
+lets the own scripts run after the top's DRC tool row. A release run adds
+`SIGNOFF_ARGS=--record` and starts with `build/` pointing at an empty folder.
+A whole sign-off of one level takes one and a half to two and a half hours
+at eight jobs (`SIGNOFF_JOBS`). The tools that each step uses are
 listed in `tools/README.rst`. The project needs the machine's `signoff`
 command (version 1.6d), the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME`, Verilator, OpenROAD and KLayout, besides the
