@@ -93,8 +93,9 @@ basis. ``rr_clk`` is asynchronous to ``clk`` and needs no phase relation.
      - func, capture, bist
      - A mux beside each partition's ``rr_clk`` pin and the ``rr_clk`` root
        of top group 3.
-     - 667.5 to 678.1 ps at the registers by the tree stage's estimate. Not
-       measured after routing.
+     - The top's 34 ``rr_clk`` port registers at 603.8 ps mean, within
+       2.9 ps of each other (sign-off, partitions as timing views). The
+       partitions' registers were not measured flat after routing.
    * - ``test_clk``
      - 1.25 ns
      - shift
@@ -120,10 +121,10 @@ reference from the sign-off command's SDC helper (``at_mean_arrival``), which
 sets a reference pin at each corner. Where the partitions stand as timing
 views, only the top's own registers count. The neighbour's share of a port
 path therefore ends, for an input, or starts, for an output, at the clock
-edge as it reaches the block's average register. On run top-13 the top's
-registers had a mean late arrival of 570.2 ps at SS and the partitions'
-582.2 to 587.0 ps (flat timing, record "Budgets against the layout"). The
-shift phases count from the ``test_clk`` edge at the port.
+edge as it reaches the block's average register. On run top-14 the top's
+``clk`` registers had a mean late arrival of 568.2 ps at SS and the
+partitions' 582.2 ps, within 1.3 ps of each other (flat timing). The shift
+phases count from the ``test_clk`` edge at the port.
 
 At the partition's own pins the reference is its mean register arrival in
 its sign-off (run stop-11):
