@@ -230,8 +230,10 @@ extracted at SS and FF) are these.
      - +290.3 ps
 
 The registers that drive the D2D outputs are held beside their pins at the
-east edge, so the D2D output paths no longer depend on the placement. Flat
-timing of top-13 put none of them among the 20 worst setup paths.
+east edge, so the D2D output paths no longer depend on the placement. In
+flat timing of top-14 the worst D2D output has +59.8 ps of setup at SS
+(``d2d1_data[1151]``, func), against +17.5 ps before the registers were held
+(run top-11).
 
 
 Resets
