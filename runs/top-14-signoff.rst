@@ -31,6 +31,10 @@ reports them as different. The streams are now written without time stamps
 and redone when the content of their inputs changes, so a repeated stream
 gives the same bytes.
 
+A second CI run from a clean checkout, of commit 518d569 (the pin check
+added, 26 passed, 0 failed), gave the same final DEF and the same GDS bytes
+at both levels as the first.
+
 The place stage, run again after a change to a comment in its script, wrote
 the same database, and the content stamps then left every later stage alone.
 
