@@ -53,12 +53,15 @@ endef
 FORCE:
 
 # SIGN-OFF RUNS
-# SIGNOFF_LOCK names a lock file where runs must not overlap on the machine;
+# SIGNOFF_LOCK names a lock file that keeps whole runs from overlapping on the
+# machine. A variant's run of power and drop alone is not a whole run and does
+# not take it, so under make -j it can run beside one.
 # SIGNOFF_ARGS adds options to every run, such as --record for a release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOCK ?=
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run
+SIGNOFF_VARIANT_RUN = signoff run
 
 # LEVELS
 # Each level's rules.mk appends itself to LEVELS and its checks to CHECKS. The
@@ -87,6 +90,17 @@ $(foreach step,$(LEVEL_TARGETS),$(eval $(call missing_step,$(step))))
 # CHECKS AND INTEGRATION HOOKS
 # Further check-* targets, model and ci come from their own files under mk/.
 -include $(wildcard mk/*.mk)
+
+# SIGN-OFF ORDER
+# When signoff is a goal, make -j keeps this order:
+# - both of the top's runs follow the partition's whole run, whose report
+#   the top's levels check and its power variants read;
+# - the own scripts read the layouts and never build them, so every step of
+#   theirs waits for both levels' final stages.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-rri_top-func signoff-rri_top-shift: | signoff-rri_stop-func
+$(SIGNOFF_SCRIPT_STEPS): | $(BUILD)/rri_stop/final.odb $(BUILD)/rri_top/final.odb
+endif
 
 .PHONY: check $(CHECKS)
 check: $(CHECKS)

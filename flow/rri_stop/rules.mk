@@ -88,6 +88,9 @@ $(eval $(call stop_stage,9_route,$(STOP_BUILD)/8_cts.odb))
 $(eval $(call stop_stage,9_eco,$(STOP_BUILD)/9_route.odb))
 $(eval $(call stop_stage,final,$(STOP_BUILD)/9_eco.odb))
 
+# The final stage writes its DEF, netlist and parasitics beside its database.
+$(STOP_BUILD)/final.def $(STOP_BUILD)/final.v $(STOP_BUILD)/final.spef: $(STOP_BUILD)/final.odb ;
+
 # VIEWS
 # The views are timed from an SDC without set_driving_cell: the abstract would
 # otherwise count the port driver into every arc.
@@ -173,5 +176,9 @@ signoff-rri_stop-func: $(STOP_SIGNOFF_INPUTS)
 	$(SIGNOFF_RUN) signoff/rri_stop.toml --out $(BUILD)/signoff/rri_stop -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-rri_stop-shift: $(STOP_SIGNOFF_INPUTS)
-	$(SIGNOFF_RUN) signoff/rri_stop.toml -D power=shift --only power,ir --out $(BUILD)/signoff/rri_stop-shift \
+	$(SIGNOFF_VARIANT_RUN) signoff/rri_stop.toml -D power=shift --only power,ir --out $(BUILD)/signoff/rri_stop-shift \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The top's shift variant reads this run's report, so a sign-off of the top
+# runs the partition's shift variant again.
+$(BUILD)/signoff/rri_stop-shift/report.json: signoff-rri_stop-shift ;

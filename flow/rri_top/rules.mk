@@ -39,7 +39,7 @@ TOP_STOP_FAST_LIB := $(BUILD)/rri_stop/rri_stop_FF.lib
 $(TOP_BUILD)/%: private PNR_THREADS := 4
 $(TOP_BUILD)/%: private SYNTH_THREADS := 4
 
-.PHONY: synth-rri_top place-rri_top cts-rri_top route-rri_top gds-rri_top signoff-rri_top timing-rri_top picture-rri_top clean-rri_top
+.PHONY: synth-rri_top place-rri_top cts-rri_top route-rri_top gds-rri_top signoff-rri_top signoff-rri_top-func signoff-rri_top-shift timing-rri_top picture-rri_top clean-rri_top
 synth-rri_top: $(TOP_BUILD)/synth.v
 place-rri_top: $(TOP_BUILD)/5_place.odb timing-rri_top picture-rri_top
 cts-rri_top: $(TOP_BUILD)/6_cts.odb
@@ -96,6 +96,9 @@ $(eval $(call top_stage,7_route,$(TOP_BUILD)/6_cts.odb))
 $(eval $(call top_stage,7_eco,$(TOP_BUILD)/7_route.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/7_eco.odb))
 
+# The final stage writes its DEF, netlist and parasitics beside its database.
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
 # GDS
 # The partitions' own streams fill their cells, and the register-file macros,
 # which have no drawn layout, stay empty for sign-off to treat as black boxes.
@@ -142,13 +145,16 @@ $(TOP_BUILD)/partition_power-func.toml: $(TOP_FLOW)/partition_power.py
 	@mkdir -p $(@D)
 	python3 $(TOP_FLOW)/partition_power.py func $@
 
-signoff-rri_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib \
-		$(TOP_BUILD)/partition_power-func.toml $(TOP_BUILD)/partition_power-shift.toml
-	status=0; \
-	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF_RUN) signoff/rri_top.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/rri_top-shift \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+TOP_SIGNOFF_INPUTS := $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib
+
+signoff-rri_top: signoff-rri_top-func signoff-rri_top-shift
+
+signoff-rri_top-func: $(TOP_SIGNOFF_INPUTS) $(TOP_BUILD)/partition_power-func.toml
+	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-rri_top-shift: $(TOP_SIGNOFF_INPUTS) $(TOP_BUILD)/partition_power-shift.toml
+	$(SIGNOFF_VARIANT_RUN) signoff/rri_top.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/rri_top-shift \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # PICTURE
 TOP_PICTURE_STAGE ?= final

@@ -182,12 +182,17 @@ LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of every mode
 in `build/handoff/rri_top/` and `build/handoff/rri_stop/`, checks the top's
 pins against the floorplan, and writes `build/handoff/manifest.txt` with each
 file's sha256 and source; the integration notes describe each view.
-`make -k signoff` runs the sign-off command on each level, the partition
-first with both power variants, then every own script and the hand-off; `-k`
-lets the own scripts run after the top's DRC tool row. A release run adds
-`SIGNOFF_ARGS=--record` and starts with `build/` pointing at an empty folder.
-A whole sign-off of one level takes one and a half to two and a half hours
-at eight jobs (`SIGNOFF_JOBS`). The tools that each step uses are
+`make -k signoff` builds both levels from synthesis to GDS, runs the
+sign-off command on each level in both power variants (the top's shift
+variant reads the partition's), then every own script and the hand-off; `-k`
+lets the rest run after the top's DRC tool row. A release run starts with
+`build/` pointing at an empty folder and is
+
+    make -k -j 3 signoff SIGNOFF_ARGS=--record SIGNOFF_LOCK=<lock file>
+
+where the lock keeps the two whole runs apart, while the variants' power and
+drop runs and the own scripts go beside them. A whole sign-off of one level
+takes one and a half to two and a half hours at eight jobs (`SIGNOFF_JOBS`). The tools that each step uses are
 listed in `tools/README.rst`. The project needs the machine's `signoff`
 command (version 1.6d), the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME`, Verilator, OpenROAD and KLayout, besides the
