@@ -9,12 +9,14 @@ from west to east, and the egress column at the east end. ``LANES`` is fixed
 at synthesis, and every width below is for ``LANES`` = 4. The protocols and
 the register map are in the interface specification.
 
-The top's layout is run top-14 (scripts of commit 22b3d61) and the
-partition's is run stop-11 (commit f962b72). Flat figures time the top with
-the four partition netlists and their parasitics. Sign-off figures time the
-top against the partition's timing views. The partition is signed off. The
-top's whole sign-off run on top-14 passes every check but DRC, which stays
-open on a tool row, so the block is not signed off (section Open items).
+These notes describe release 1.0 (commit f915156), whose release run
+(release-1.0) rebuilt from a clean checkout the top's layout of run top-14
+and the partition's of run stop-11, byte for byte, and ran both levels'
+sign-off again with the same figures. Flat figures time the top with the
+four partition netlists and their parasitics. Sign-off figures time the top
+against the partition's timing views. The partition is signed off. The top's
+whole sign-off passes every check but DRC, which stays open on a tool row, so
+the block is not signed off (section Open items).
 
 
 Pins

@@ -68,3 +68,5 @@ top-13l,rri_top,"before 85a1703, trial",detailed route,17.2,0,5.4,2,0,5772.2,,to
 top-13,rri_top,85a1703,detailed route,30.0,0,4.6,0,0,5849.3,,top-13-closure,"D2D registers at their pins, rows on strap pairs, a stated 40 ps shift-lead bound, a lean hold ECO: flat checks and own checks pass; whole sign-off SIGNOFF FAIL on IR drop (stacks taken off the macros), one shift hold path (-36.8 ps at FF) and one slew (0.337 ns)"
 top-14a,rri_top,"before 22b3d61, trial",detailed route,5.7,0,4.5,1,0,5863.9,,top-13-closure,"four BUFx2 at the request synchronizer: sign-off hold -6.9 ps at FF in shift there; electrical and power pass"
 top-14,rri_top,22b3d61,detailed route,5.7,0,4.4,1,0,5864.2,,top-14-signoff,"top-13 with the stacks back, a hold ECO at the request synchronizer and slew buffers on extracted wires: flat and own checks pass; whole sign-off SIGNOFF OPEN, 28 passed, DRC tool row open (setup +34.3 ps, hold +6.0 ps, 1.59% at 325.1 mW); a clean rebuild gives the same final DEF"
+release-1.0,rri_stop,f915156,sign-off,23.5,0,8.1,0,0,9875.6,69.2,release-1.0,"release run: make signoff from a clean checkout rebuilt stop-11 byte for byte (final DEF, netlist, SPEF; stream without time stamps); SIGNOFF PASS, 28 passed, figures as stop-11; cell area as sign-off counts it"
+release-1.0,rri_top,f915156,sign-off,34.3,0,6.0,1,0,5864.2,,release-1.0,"release run: make signoff from a clean checkout rebuilt top-14 byte for byte (final DEF, netlist, SPEF; stream without time stamps); SIGNOFF OPEN, 28 passed, DRC tool row open (2,784 M4.W.3, all inside partition macros); figures as top-14"

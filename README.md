@@ -13,27 +13,27 @@ full scan on four staggered 200 MHz shift phases and memory BIST.
 ![rri_top routed, run top-14](runs/pictures/top-14-final.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-(`LANES` = 4). The partition `rri_stop` is signed off (SIGNOFF PASS, run
-stop-11, whose sign-off was run again with the locked outline goals), and its
-shift variant passes power and IR drop. The top's whole sign-off on its
-current layout (run top-14) ends on SIGNOFF OPEN, with every check passing
-but the DRC row that the sign-off command itself gets wrong (a tool row, Open
-items); its shift variant passes power and IR drop. The top meets every flat
-timing and flat clock target in its own checks. A rebuild of both levels from
-a clean checkout gives the same final layouts, byte for byte.
+(`LANES` = 4). The partition `rri_stop` is signed off (SIGNOFF PASS), and its
+shift variant passes power and IR drop. The top's whole sign-off ends on
+SIGNOFF OPEN, with every check passing but the DRC row that the sign-off
+command itself gets wrong (a tool row, Open items); its shift variant passes
+power and IR drop. The top meets every flat timing and flat clock target in
+its own checks. Release 1.0 is commit f915156, and every figure below is from
+its release run (section Release 1.0).
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures are from commit 22b3d61 (run top-14: the whole sign-off run and the
-own checks) and, for the partition, from commit f962b72 (run stop-11, whose
-sign-off was run again with the locked outline goals); each names its run
-record in `runs/` (table in `runs/index.rst`). "Flat" figures time the top
-with the four partition netlists and their parasitics (`make flat-timing
-flat-clocks`); sign-off itself times the top against the partition's Liberty
-view.
+Figures are from run release-1.0 (commit f915156), the sign-off runs and own
+scripts of the release. It rebuilt the layouts of runs stop-11 (partition)
+and top-14 (top) byte for byte, and the run column names the layout that a
+figure measures, or the check that made it; each layout run has its record
+in `runs/` (table in `runs/index.rst`). Every figure equals that of the
+earlier runs on the same layout. "Flat" figures time the top with the four
+partition netlists and their parasitics (`make flat-timing flat-clocks`);
+sign-off itself times the top against the partition's Liberty view.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,10 +61,35 @@ view.
 | partition outline | 1.5:1 at 62%, at most 32,400 um2 | 146.88 x 220.32 um (1.500, 32,361 um2); 62.5% of the core from the synthesized netlist with scan twins and macros, 69.2% density after taps, tree, repair and hold buffers | stop-11 |
 | top outline, channels | about 4:1, at most 12 um, at most 232,100 um2 | 963.36 x 240.84 um (4.0:1, 232,016 um2), 5.18 um | top-06 |
 
+## Release 1.0
+
+Release 1.0 is commit f915156. One `make -k -j 3 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of it, with `build/` pointing at
+an empty folder (run release-1.0, record "Release 1.0: make signoff from a
+clean checkout"), built both levels from synthesis to GDS and the hand-off
+views, ran the sign-off command on each level in both variants, and ran every
+own script, in 3 h 47 min. It gave the same final DEF, netlist and parasitics
+as the runs stop-11 and top-14, byte for byte, and the same sign-off figures.
+
+| level | verdict in run release-1.0 |
+|---|---|
+| `rri_stop` | SIGNOFF PASS (28 passed); shift variant: power and IR drop pass |
+| `rri_top` | SIGNOFF OPEN (28 passed; open: drc, a tool row); shift variant: power and IR drop pass |
+
+`rri_top` is not signed off: the sign-off command's DRC reads the
+register-file macros inside each partition as empty cells, so the
+partition's via pads on their supply rails read as 96 nm M4 (M4.W.3), a
+fault of the command and not of the layout. The stand-in is the partition's
+own DRC, which draws those macros' pins and passes, together with the count
+of markers placed against the macro outlines: every one lies inside a
+partition's register file. The own scripts all pass. `.ci/run` on another
+clean checkout of the release commit ended 26 passed, 0 failed.
+
 ## Sign-off
 
-The whole `signoff run signoff/rri_top.toml -j 8 --record` on the layout of
-run top-14 (commit 22b3d61, signoff 1.6d, 2 h 22 min) ended on
+The release run (release-1.0, commit f915156, signoff 1.6d) ran
+`signoff run signoff/rri_top.toml -j 8 --record` on the top's rebuilt layout
+(that of run top-14), which ended on
 
     SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not
     applicable: frozen, antenna, rebuilt, faults, record
@@ -84,15 +109,25 @@ The shift variant on the same layout (`-D variant=shift --only power,ir
 --record`) passes power and IR drop: 48.84 mW with the partitions at their own
 shift run's 8.556 mW, 0.43% (VDD) and 0.40% (VSS).
 
-The partition's whole run (stop-11) ends on SIGNOFF PASS, again with the
-locked outline goals (32,361 um2 against 32,400 um2), and its shift variant
-passes power and IR drop (8.56 mW, 0.074% and 0.066%). The top's run read the
-partition's stream that the partition's run judged.
+The partition's whole run in the release ends on
+
+    SIGNOFF PASS rri_stop-func: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+with setup +23.5 ps (SS), hold +8.1 ps (FF), 69.39 mW, a drop of 0.41% and
+the locked outline goals (32,361 um2 against 32,400 um2). Its shift variant
+passes power and IR drop (8.56 mW, 0.074% and 0.066%). The top's run read
+the partition's stream and report of the same release run.
+
+The streams are now written without time stamps. Runs stop-11 and top-14
+judged streams with them, which differ from the release's only in those
+records; every sign-off figure of the release equals theirs.
 
 The top is not signed off while the DRC tool row stands. Its stand-in is the
-partition's own DRC, which passes. The record "rri_top 14: whole sign-off and
-a clean rebuild" holds the run, and the record "rri_top 13 and 14: closure"
-the failed whole run on top-13 that led to top-14.
+partition's own DRC, which passes. The record "Release 1.0: make signoff from
+a clean checkout" holds the run, the record "rri_top 14: whole sign-off and
+a clean rebuild" the first whole run on this layout, and the record "rri_top
+13 and 14: closure" the failed whole run on top-13 that led to top-14.
 
 ## Open items
 
@@ -102,9 +137,11 @@ Listed with their figures in `signoff/pending`, except where noted.
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
   those macros' supply rails then read as 96 nm M4 and break M4.W.3 (2,784
-  markers in run top-14, every one inside a partition macro's outline). The
+  markers in runs top-14 and release-1.0, every one inside a partition
+  macro's outline). The
   partition's own DRC, which draws them, passes (run stop-11) and is the
-  stand-in. This is a tool row, tried again with sign-off 1.6d in run top-14.
+  stand-in. This is a tool row, tried again with sign-off 1.6d in the release
+  run.
   The deck draws a sample of each die's windows: 485 of 2,425 at the top and
   69 of 345 in the partition. The other windows were not checked.
 - The partition's constraints hold budgets for the top that the layout does
@@ -140,10 +177,6 @@ Listed with their figures in `signoff/pending`, except where noted.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry from the top's registers into each
   partition. Flat timing in shift does, at SS and FF.
-- No release is declared. `make -k signoff` has not yet been run whole from
-  a clean checkout; the figures above come from the runs named, on layouts
-  that a build from a clean checkout repeats byte for byte (record "rri_top
-  14: whole sign-off and a clean rebuild").
 - Bench weaknesses: the throughput goal (7,600 replies per kcycle) does not
   scale with `LANES`, so the workload run can only meet it at 4; survivors
   that no test at the top reaches are listed in the design review.
