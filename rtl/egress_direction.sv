@@ -29,7 +29,11 @@ module egress_direction #(
   output logic                 overflow_read_request,
   output logic                 overflow_pop,
   input  logic [319:0]         overflow_head,
-  input  logic [7:0]           overflow_count
+  input  logic [7:0]           overflow_count,
+
+  // memory BIST
+  input  logic                 overflow_stop,   // book no slot for the overflow queue
+  output logic                 overflow_quiet
 );
 
   localparam int BITS = rri_pkg::REPLY_BITS;
@@ -274,10 +278,14 @@ module egress_direction #(
     end else begin
       overflow_booked <= overflow_booked_next;
       drain_booked <= drain_booked_next;
-      overflow_free <= committed_next < COUNT_BITS'(DEPTH);
+      overflow_free <= committed_next < COUNT_BITS'(DEPTH) && !overflow_stop;
       drain_wanted <= undrained_next != '0;
     end
   end
+
+  // The queue's macros can be handed to the BIST engine once no slot can be booked for them, no
+  // booked write or drain is still on its way round and the queue is empty.
+  assign overflow_quiet = !overflow_free && overflow_booked == '0 && drain_booked == '0 && overflow_count == '0;
 
 `ifndef SYNTHESIS
   // A two-state simulation starts from any state, and scan shifts any data into the registers, so the checks

@@ -32,7 +32,11 @@ module egress_stop #(
   output logic [1:0]             overflow_read_request,
   output logic [1:0]             overflow_pop,
   input  logic [2*320-1:0]       overflow_head,
-  input  logic [15:0]            overflow_count
+  input  logic [15:0]            overflow_count,
+
+  // memory BIST
+  input  logic                   overflow_stop,
+  output logic [1:0]             overflow_quiet
 );
 
   localparam int BITS = rri_pkg::REPLY_BITS;
@@ -60,7 +64,9 @@ module egress_stop #(
     .overflow_read_request (overflow_read_request[0]),
     .overflow_pop          (overflow_pop[0]),
     .overflow_head         (overflow_head[0 +: BITS]),
-    .overflow_count        (overflow_count[0 +: 8])
+    .overflow_count        (overflow_count[0 +: 8]),
+    .overflow_stop         (overflow_stop),
+    .overflow_quiet        (overflow_quiet[0])
   );
 
   // DIRECTION 1
@@ -86,7 +92,9 @@ module egress_stop #(
     .overflow_read_request (overflow_read_request[1]),
     .overflow_pop          (overflow_pop[1]),
     .overflow_head         (overflow_head[BITS +: BITS]),
-    .overflow_count        (overflow_count[8 +: 8])
+    .overflow_count        (overflow_count[8 +: 8]),
+    .overflow_stop         (overflow_stop),
+    .overflow_quiet        (overflow_quiet[1])
   );
 
 endmodule

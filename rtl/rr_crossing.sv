@@ -60,41 +60,52 @@ module rr_crossing #(
   end
 
   // CLK SIDE
+  // The handshake goes on through a clk reset: the request synchronizer has no reset and
+  // acknowledge follows it. A reset therefore never takes back an acknowledge that the rr_clk side
+  // may still be acting on, and the status hold word changes only as acknowledge rises, while the
+  // rr_clk side waits for that rise and cannot load it.
   sync_2ff u_request_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
 
-  // The first round after reset may have been out since before a write made during the reset, so it is
-  // acknowledged and dropped. The second round's request rose after reset ended, and its word is applied.
-  logic round_seen;
+  logic round_acknowledged;
+
+  assign round_acknowledged = request_sync && !acknowledge;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-      settings <= SETTING_RESET;
-      settings_valid <= 1'b0;
-      round_seen <= 1'b0;
-    end else if (request_sync && !acknowledge) begin
-      acknowledge <= 1'b1;
-      round_seen <= 1'b1;
-      if (round_seen) begin
-        settings <= settings_hold;
-        settings_valid <= 1'b1;
-      end
-    end else if (!request_sync && acknowledge) begin
-      acknowledge <= 1'b0;
+    acknowledge <= request_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_acknowledged) begin
+      status_hold <= status;
     end
   end
 
-  // Status is held while a request is seen, for the same reason as the hold word.
+  // A round whose request was already out when the reset ended may carry a word from before a write
+  // made during the reset, so it is dropped. A round counts once its request was seen low after the
+  // reset.
+  logic released;
+  logic round_fresh;
+
   always_ff @(posedge clk) begin
-    if (reset && !request_sync) begin
-      status_hold <= '0;
-    end else if (!reset && request_sync && !acknowledge) begin
-      status_hold <= status;
+    if (reset) begin
+      released <= 1'b0;
+      round_fresh <= 1'b0;
+      settings <= SETTING_RESET;
+      settings_valid <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (released && !request_sync) begin
+        round_fresh <= 1'b1;
+      end
+      if (round_acknowledged && round_fresh) begin
+        settings <= settings_hold;
+        settings_valid <= 1'b1;
+      end
     end
   end
 

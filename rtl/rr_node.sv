@@ -15,6 +15,22 @@ module rr_node #(
   input  logic [31:0] read_data
 );
 
+  // FRAME ALIGNMENT
+  // After a reset the input may be in the middle of a frame, so beats count only once in_valid has
+  // been low. A tail is neither acted on nor forwarded, so no later node takes it for a frame either.
+  logic armed;
+  logic live;
+
+  always_ff @(posedge rr_clk) begin
+    if (rr_reset) begin
+      armed <= 1'b0;
+    end else if (!in_valid) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign live = in_valid && armed;
+
   // FRAME STATE
   logic [1:0]  beat;              // beats already seen in this frame, saturating at 3
   logic        frame_write;
@@ -25,7 +41,7 @@ module rr_node #(
   always_ff @(posedge rr_clk) begin
     if (rr_reset) begin
       beat <= 2'd0;
-    end else if (!in_valid) begin
+    end else if (!live) begin
       beat <= 2'd0;
     end else if (beat != 2'd3) begin
       beat <= beat + 2'd1;
@@ -37,7 +53,7 @@ module rr_node #(
       frame_write <= 1'b0;
       frame_selected <= 1'b0;
       address <= 8'd0;
-    end else if (in_valid && beat == 2'd0) begin
+    end else if (live && beat == 2'd0) begin
       frame_write <= in_data[15];
       frame_selected <= in_data[14:12] == node_id;
       address <= in_data[7:0];
@@ -51,19 +67,19 @@ module rr_node #(
 
   assign defined = {24'd0, address} < REGISTERS;
   assign register_value = defined ? read_data : 32'd0;
-  assign read_selected = in_valid && frame_selected && !frame_write;
+  assign read_selected = live && frame_selected && !frame_write;
 
   always_ff @(posedge rr_clk) begin
     if (rr_reset) begin
       data_low <= 16'd0;
       read_high <= 16'd0;
-    end else if (in_valid && beat == 2'd1) begin
+    end else if (live && beat == 2'd1) begin
       data_low <= in_data;
       read_high <= register_value[31:16];
     end
   end
 
-  assign write_strobe = in_valid && beat == 2'd2 && frame_selected && frame_write && defined;
+  assign write_strobe = live && beat == 2'd2 && frame_selected && frame_write && defined;
   assign write_data = {in_data, data_low};
 
   // FORWARDING
@@ -72,7 +88,7 @@ module rr_node #(
       out_valid <= 1'b0;
       out_data <= 16'd0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= live;
       if (read_selected && beat == 2'd1) begin
         out_data <= register_value[15:0];
       end else if (read_selected && beat == 2'd2) begin

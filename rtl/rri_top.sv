@@ -222,6 +222,19 @@ module rri_top #(
   );
 
   // TOP BIST ENGINE
+  // Replies can still be taken for a few cycles after mbist_en rises. The engine takes the overflow
+  // macros only once the egress books no slot for them and every reply written there has drained.
+  logic        bist_start;
+  logic [1:0]  overflow_quiet;
+
+  always_ff @(posedge group_clk[2]) begin
+    if (group2_reset || !mbist_enable) begin
+      bist_start <= 1'b0;
+    end else if (overflow_quiet == 2'b11) begin
+      bist_start <= 1'b1;
+    end
+  end
+
   logic        bist_active;
   logic        bist_read_enable;
   logic        bist_write_enable;
@@ -236,7 +249,7 @@ module rri_top #(
   ) u_mbist_engine (
     .clk               (group_clk[2]),
     .reset             (group2_reset),
-    .mbist_en          (mbist_enable),
+    .mbist_en          (bist_start),
     .done              (engine_done),
     .fail              (engine_fail),
     .bist_active       (bist_active),
@@ -311,15 +324,20 @@ module rri_top #(
   // The ports keep 0.5 ns of a 5 ns shift phase after their 4.5 ns budget, so
   // both end on a register in the west strip: rr_in on this input register, and
   // rr_out on the top node, which closes the ring after stop 3.
+  // A frame that runs through the reset passes none of its tail, as in every node.
+  logic        rr_in_armed;
   logic        rr_in_valid_q;
   logic [15:0] rr_in_data_q;
 
   always_ff @(posedge group3_rr_clk) begin
     if (node_rr_reset) begin
+      rr_in_armed <= 1'b0;
       rr_in_valid_q <= 1'b0;
       rr_in_data_q <= '0;
     end else begin
-      rr_in_valid_q <= rr_in_valid;
+      if (!rr_in_valid)
+        rr_in_armed <= 1'b1;
+      rr_in_valid_q <= rr_in_valid && rr_in_armed;
       rr_in_data_q <= rr_in_data;
     end
   end
@@ -530,7 +548,9 @@ module rri_top #(
     .overflow_read_request (overflow_read_request),
     .overflow_pop          (overflow_pop),
     .overflow_head         (overflow_head),
-    .overflow_count        (overflow_count)
+    .overflow_count        (overflow_count),
+    .overflow_stop         (mbist_enable),
+    .overflow_quiet        (overflow_quiet)
   );
 
   // OVERFLOW QUEUES

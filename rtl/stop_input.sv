@@ -20,10 +20,11 @@ module stop_input
 
   localparam int BANKS = 2 * LANE_COUNT;
 
-  // Ready needs three free entries in an enabled bank of each direction: one for the reply held
-  // now, one for a reply taken at this edge and one for the reply that the raised ready admits.
-  // This slice is the only writer of those banks, so no other write can take them.
-  localparam logic [7:0] ROOM_LIMIT = 8'(BANK_DEPTH - 3);
+  // Ready needs room in the enabled banks of each direction for every reply promised: the reply held
+  // now if it goes that way, one taken at this edge (counted whenever ready is high) and the one that
+  // the raised ready admits. This slice is the only writer of those banks, and each write goes to the
+  // bank with the most free entries, so free entries summed over the banks are enough.
+  localparam int FREE_CAP = 3;
 
   // INPUT REGISTER
   logic transfer;
@@ -77,18 +78,20 @@ module stop_input
   // BANK CHOICE
   logic                       direction;
   logic [1:0][LANE_COUNT-1:0] chosen;
-  logic [1:0]                 room;
   logic [1:0]                 found;
   logic [1:0][7:0]            fewest;
+  logic [1:0][3:0]            free;           // free entries over the enabled banks, each bank capped at 3
+  logic [1:0][1:0]            promised;
+  logic [1:0]                 room;
 
   assign direction = write_data[DIRECTION_BIT];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       chosen[side] = '0;
-      room[side] = 1'b0;
       found[side] = 1'b0;
       fewest[side] = 8'd0;
+      free[side] = 4'd0;
       for (int lane = 0; lane < LANE_COUNT; lane++) begin
         if (enable_used[side*LANE_COUNT + lane]) begin
           if (!found[side] || bank_entries[side*LANE_COUNT + lane] < fewest[side]) begin
@@ -97,11 +100,15 @@ module stop_input
             fewest[side] = bank_entries[side*LANE_COUNT + lane];
           end
           found[side] = 1'b1;
-          if (bank_entries[side*LANE_COUNT + lane] <= ROOM_LIMIT) begin
-            room[side] = 1'b1;
+          if (bank_entries[side*LANE_COUNT + lane] <= 8'(BANK_DEPTH - FREE_CAP)) begin
+            free[side] = free[side] + 4'(FREE_CAP);
+          end else begin
+            free[side] = free[side] + 4'(8'(BANK_DEPTH) - bank_entries[side*LANE_COUNT + lane]);
           end
         end
       end
+      promised[side] = 2'd1 + 2'(slice_ready) + 2'(occupied && direction == side[0]);
+      room[side] = free[side] >= 4'(promised[side]);
     end
   end
 
