@@ -24,6 +24,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # MODE PINS
 # test_mode, scan_en and mbist_en are static within a mode, and each mode holds
@@ -77,7 +78,8 @@ set_input_delay {*}$clk_reference -max $ring_outside [get_ports rst_n]
 set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
 
 # REGISTER RING (rr_clk)
-set rr_outside [expr {0.45 * $rr_period}]
+# A hop from node to node is one register stage, so each side gets half the period.
+set rr_outside [expr {0.5 * $rr_period}]
 set rr_inputs [get_ports {rr_in_valid rr_in_data[*] rr_rst_n}]
 set rr_outputs [get_ports {rr_out_valid rr_out_data[*]}]
 set_input_delay {*}$rr_reference -max $rr_outside $rr_inputs

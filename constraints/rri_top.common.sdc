@@ -47,9 +47,12 @@ if {$sdc_mode eq "shift"} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The register-file macro has a typical view only, so it gets twice the derate of the cells.
+# The register-file macro has a typical view only, so its delays get twice the derate of the
+# cells, and its setup and hold times grow by the same 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

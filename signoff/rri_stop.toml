@@ -95,8 +95,8 @@ modes = ["func", "shift", "capture", "bist"]
 
 [[timing.port]]
 name = ["rr_in_*", "rr_out_*", "rr_rst_n"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 modes = ["func", "shift", "capture", "bist"]
 
 [[timing.port]]
