@@ -185,9 +185,28 @@ if {$part eq "layout"} {
     if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
         set names [lmap line [split $text \n] { expr {[regexp {^\s+(\S+)$} $line -> name] ? $name : [continue]} }]
     }
-    verdict unconstrained.$part [expr {$count == 0}] \
-        "$count unconstrained endpoints[expr {$count ? ": [first $names]" : ""}]"
-    foreach name [lrange $names 0 199] { puts "    unconstrained $name" }
+    # Each unconstrained endpoint is an item of its own, and only a row that names it and this mode
+    # in full lets it stand. A pattern row would let any new endpoint through, so it fails.
+    set endpoint_prefix "$verdict_prefix.unconstrained.$part."
+    dict for {key reason} $pending_rows {
+        if {[string first * $key] >= 0 && [pending_match $key "${endpoint_prefix}endpoint"]} {
+            verdict pending_pattern.$part 0 "the row $key covers unconstrained endpoints by a pattern, list each endpoint" 1
+        }
+    }
+    if {$count != [llength $names]} {
+        verdict unconstrained.$part 0 "$count unconstrained endpoints reported, [llength $names] names read" 1
+    } elseif {$count == 0} {
+        verdict unconstrained.$part 1 "0 unconstrained endpoints"
+    } else {
+        foreach name $names { verdict unconstrained.$part.$name 0 "unconstrained endpoint" 1 }
+    }
+    dict for {key reason} $pending_rows {
+        if {[string first $endpoint_prefix $key] != 0 || [string first * $key] >= 0} continue
+        if {[string range $key [string length $endpoint_prefix] end] ni $names} {
+            dict incr verdict_counts FAIL
+            puts "FAIL $verdict_prefix.pending: the row $key names no unconstrained endpoint of $part, remove it"
+        }
+    }
 
     # SLACK
     foreach {item corner side} {setup_ss ss max hold_ss ss min hold_ff ff min} {

@@ -44,7 +44,13 @@ proc pending_reason {name} {
 # A detail names at most the first five offenders.
 proc first {items} { return [lrange $items 0 4][expr {[llength $items] > 5 ? " ..." : ""}] }
 
-proc verdict {item ok detail} {
+# An item judged with exact set is covered only by a row that names it in full.
+proc exact_reason {name} {
+    if {[dict exists $::pending_rows $name]} { return [dict get $::pending_rows $name] }
+    return ""
+}
+
+proc verdict {item ok detail {exact 0}} {
     set name "$::verdict_prefix.$item"
     lappend ::verdict_items $name
     if {$ok} {
@@ -53,7 +59,7 @@ proc verdict {item ok detail} {
         return
     }
     lappend ::verdict_misses $name
-    set reason [pending_reason $name]
+    set reason [expr {$exact ? [exact_reason $name] : [pending_reason $name]}]
     if {$reason ne ""} {
         dict incr ::verdict_counts OPEN
         puts "OPEN (pending) $name: $detail \[$reason\]"
