@@ -2,7 +2,7 @@
 # Scripts outside the flow stages that hold the design to targets the sign-off
 # command does not measure.
 
-.PHONY: check-lanes check-xprop model
+.PHONY: check-lanes check-xprop check-crossing model
 
 check-lanes:
 	scripts/check_lanes.sh
@@ -10,7 +10,10 @@ check-lanes:
 check-xprop:
 	SIM_CMD="$(SIM_CMD)" scripts/check_xprop.sh
 
-CHECKS += check-lanes check-xprop
+check-crossing:
+	scripts/check_crossing.sh
+
+CHECKS += check-lanes check-xprop check-crossing
 
 # PROTOCOL MODELS
 # Run outside CI: the full set takes about twelve minutes.

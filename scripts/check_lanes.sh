@@ -27,8 +27,9 @@ for lanes in 2 3; do
   fi
 
   # The reservation run starves all lanes but one, which only a lane map and
-  # credit return that work at this count get through.
-  for test in smoke reservation; do
+  # credit return that work at this count get through. The full-bank run counts
+  # the room of a slice with one lane (LANES=2) and with two of three (LANES=3).
+  for test in smoke reservation bank_full; do
     "$dir/obj/sim" +test=$test > "$dir/$test.log" 2>&1
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$dir/$test.log" | tail -n 1)
     if [ "$verdict" = "BENCH PASS" ]; then

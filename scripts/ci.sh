@@ -35,6 +35,7 @@ signoff_early() {
 step lock signoff lock
 step check-lanes make check-lanes
 step check-xprop make check-xprop
+step check-crossing make check-crossing
 
 # PARTITION FLOW AT FULL SIZE
 # The sign-off configurations read files that the flow writes (the macro

@@ -72,6 +72,18 @@ module register_ring_driver (
     rr_in_data = '0;
   endtask
 
+  // A frame longer than the eight beats that a frame_t keeps.
+  task automatic send_stream(input logic [15:0] stream [$]);
+    @(negedge rr_clk);
+    foreach (stream[beat]) begin
+      rr_in_valid = 1'b1;
+      rr_in_data = stream[beat];
+      @(negedge rr_clk);
+    end
+    rr_in_valid = 1'b0;
+    rr_in_data = '0;
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge rr_clk);
   endtask

@@ -20,6 +20,8 @@ module rri_top_tb;
   localparam int BIST_ACCESSES = 10 * 128;  // March C- accesses over 128 words
   localparam int WORKLOAD_GOAL = 7600;      // replies per 1,000 cycles
   localparam int DRAIN_SLACK = 32;          // drain bound is N + 32 cycles
+  localparam int BANK_DEPTH = 128;          // replies a lane's bank holds
+  localparam int OVERFLOW_DEPTH = 128;      // replies a direction's overflow queue holds
   localparam logic [31:0] ALL_LANES = (32'd1 << (2 * LANES)) - 1;
 
   // CLOCKS
@@ -610,6 +612,66 @@ module rri_top_tb;
     register_expect(0, 2, 32'd0, "overflow queues after the drain");
   endtask
 
+  // RUN: FULL BANKS
+  // With every credit of the direction held, the slice fills the lane credits, the overflow queue and then
+  // each of its own banks. Its ready must stay high until all of that room is used.
+  task automatic fill_banks(input int slice, input int direction);
+    int lanes;
+    int expected;
+    int start;
+    int taken;
+    int quiet;
+    int waited;
+
+    lanes = last_lane(slice % 2, LANES) - first_lane(slice % 2, LANES) + 1;
+    expected = CREDITS * LANES + OVERFLOW_DEPTH + BANK_DEPTH * lanes;
+    for (int lane = 0; lane < LANES; lane++)
+      receiver_stall[direction][lane] = 1'b1;
+    slice_rate[slice] = 100;
+    slice_direction[slice] = direction + 1;
+    slice_limit[slice] = -1;
+    slice_enable = 8'(1 << slice);
+    start = u_model.accepted;
+
+    // The block is full once nothing has been taken for a few loops. The empty lower-lane slots take the
+    // overflow write port every cycle, so an upper-lane slice fills the queue only through its marks, at
+    // about one reply in 16 cycles.
+    quiet = 0;
+    waited = 0;
+    taken = 0;
+    while (quiet < 200 && waited < 16 * expected) begin
+      @(posedge clk);
+      waited++;
+      if (u_model.accepted - start != taken) begin
+        taken = u_model.accepted - start;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    $display("bank_full: slice %0d sent %0d direction %0d replies before ready stayed low, %0d expected", slice,
+             taken, direction, expected);
+    if (taken != expected)
+      check_failed($sformatf("bank_full: slice %0d sent %0d direction %0d replies before ready stayed low, expected %0d (%0d credits, %0d in the overflow queue, %0d in each of %0d banks)",
+                             slice, taken, direction, expected, CREDITS * LANES, OVERFLOW_DEPTH, BANK_DEPTH, lanes));
+    register_expect(0, 2, 32'(OVERFLOW_DEPTH) << (8 * direction), "bank_full: OVERFLOW with the banks full");
+
+    stop_traffic();
+    set_receivers(1, 1'b0);
+    drain(4000, $sformatf("bank_full slice %0d direction %0d", slice, direction));
+  endtask
+
+  // Slice 2 fills the lower lanes of u_stop1 and slice 3 the upper ones.
+  task automatic test_bank_full();
+    start_up();
+    write_all_stops(1, 0);
+    wait_settings();
+    set_receivers(1, 1'b0);
+    for (int slice = 2; slice < 4; slice++)
+      for (int direction = 0; direction < 2; direction++)
+        fill_banks(slice, direction);
+  endtask
+
   // RUN: RESERVATION
   // Each slice keeps one lane of the direction, so stop 0 alone fills every slot of that lane. Every slot then
   // reaches stops 1 to 3 full, and a reply of theirs leaves only through a mark: none with marking off, and
@@ -1136,6 +1198,75 @@ module rri_top_tb;
     drain(2000, "reset_sweep");
   endtask
 
+  // RUN: FRAMES CUT BY RR_RST_N
+  // A long read for an absent node carries write commands to SCRATCH in its data beats. When rr_rst_n cuts
+  // it, the beats that keep coming after the release are the tail of a lost frame and must act on nothing.
+  task automatic cut_long_frame(input int fall_cycle, input int low_cycles, input int index);
+    logic [15:0] stream [$];
+    stream.push_back(frame_command(1'b0, 6, 0));
+    repeat (40) begin
+      stream.push_back(frame_command(1'b1, 0, 3));
+      stream.push_back(16'h5550 | 16'(index));
+      stream.push_back(16'h6666);
+    end
+
+    register_write(0, 3, 32'h4444_4444);
+    fork
+      u_ring.send_stream(stream);
+      begin
+        wait_rr_cycles(fall_cycle + 1);
+        @(negedge rr_clk);
+        rr_rst_n = 1'b0;
+        wait_rr_cycles(low_cycles);
+        @(negedge rr_clk);
+        rr_rst_n = 1'b1;
+      end
+    join
+    u_model.reset_registers();
+    wait_rr_cycles(FIRST_FRAME_WAIT);
+    register_check(0, 3, $sformatf("rr_cut_frame: SCRATCH after rr_rst_n %0d beats into a long frame, low %0d cycles",
+                                   fall_cycle, low_cycles));
+  endtask
+
+  // A frame whose first beat comes before the wait after rr_rst_n is acted on whole or not at all, and
+  // both of these frames then change nothing: they are writes to an absent node.
+  task automatic early_frame(input logic [79:0] beats, input int delay, input int node, input int address);
+    @(negedge rr_clk);
+    rr_rst_n = 1'b0;
+    wait_rr_cycles(RR_RESET_CYCLES);
+    @(negedge rr_clk);
+    rr_rst_n = 1'b1;
+    wait_rr_cycles(delay);
+    u_ring.send({48'd0, beats}, 5);
+    u_model.reset_registers();
+    wait_rr_cycles(FIRST_FRAME_WAIT);
+    register_check(node, address, $sformatf("rr_cut_frame: five-beat frame %020h whose beat 0 came %0d cycles after rr_rst_n",
+                                            beats, delay));
+  endtask
+
+  task automatic test_rr_cut_frame();
+    int index;
+    start_up();
+    set_receivers(1, 1'b0);
+    set_traffic(20, 0);
+
+    index = 0;
+    for (int fall_cycle = 3; fall_cycle <= 6; fall_cycle++)
+      for (int low_cycles = 8; low_cycles <= 10; low_cycles++) begin
+        cut_long_frame(fall_cycle, low_cycles, index);
+        index++;
+      end
+
+    for (int delay = 1; delay < FIRST_FRAME_WAIT; delay++) begin
+      early_frame({16'h1234, 16'h6B6B, 16'h5A03, frame_command(1'b1, 0, 3), frame_command(1'b1, 6, 0)}, delay, 0, 3);
+      early_frame({16'h1234, 16'h0000, 16'h00C3, frame_command(1'b1, 1, 1), frame_command(1'b1, 6, 0)}, delay, 1, 1);
+    end
+    check_settings("rr_cut_frame: settings at the end");
+
+    stop_traffic();
+    drain(2000, "rr_cut_frame");
+  endtask
+
   // RUN: REGISTERS
   task automatic test_registers();
     logic [31:0] patterns [4];
@@ -1345,6 +1476,75 @@ module rri_top_tb;
     drain(2000, "mbist");
   endtask
 
+  // RUN: MEMORY BIST STARTED RIGHT AFTER A BURST
+  // Slice 0 keeps one lane a direction, and its burst takes every credit of d2d1 lane 0 for 90 cycles.
+  // BIST then starts as the last reply leaves, so replies that the port still takes meet a lane with no
+  // credit and must wait in the block until the credits come back or BIST ends.
+  task automatic test_mbist_start();
+    logic [31:0] enables;
+    int waited;
+    int rise_cycle;
+    int fall_cycle;
+    int fall_rr_cycle;
+    int taken_after_rise;
+    int ready_cycles;
+
+    start_up();
+    enables = ALL_LANES;
+    for (int direction = 0; direction < 2; direction++)
+      for (int lane = 1; lane <= last_lane(0, LANES); lane++)
+        enables[direction * LANES + lane] = 1'b0;
+    write_all_stops(2, enables);
+    set_receivers(90, 1'b0);
+    wait_settings();
+
+    // burst of sixteen direction 1 replies
+    slice_rate[0] = 100;
+    slice_direction[0] = 2;
+    slice_limit[0] = 16;
+    slice_enable = 8'h01;
+    waited = 0;
+    while ((u_model.accepted < 16 || u_model.pending() > 0) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_model.accepted != 16 || u_model.delivered_lane[1][0] != 16)
+      check_failed($sformatf("mbist_start: burst gave %0d transfers and %0d replies on d2d1 lane 0, 16 of each expected",
+                             u_model.accepted, u_model.delivered_lane[1][0]));
+
+    // mbist_en rises in the cycle after the last reply left, and slice 0 offers from the next cycle on
+    @(negedge clk);
+    mbist_en = 1'b1;
+    rise_cycle = u_model.cycle;
+    @(posedge clk);
+    slice_limit[0] = -1;
+
+    while (u_model.cycle - rise_cycle < BIST_CYCLES)
+      @(posedge clk);
+    taken_after_rise = u_model.accepted - 16;
+    wait_settings();
+    register_expect(0, 1, 32'd1, "mbist_start: MBIST when the bound has passed");
+    for (int stop = 0; stop < STOPS; stop++)
+      register_expect(stop + 1, 3, u_model.expected_stop_status(stop, "", 1), "mbist_start: STATUS after BIST");
+
+    // back to function
+    stop_traffic();
+    @(negedge clk);
+    mbist_en = 1'b0;
+    fall_cycle = u_model.cycle;
+    fall_rr_cycle = u_ring.cycle;
+    while (slice_ready[0] !== 1'b1 && u_ring.cycle - fall_rr_cycle < READY_WAIT)
+      @(negedge clk);
+    ready_cycles = (slice_ready[0] === 1'b1) ? u_model.cycle - fall_cycle : -1;
+    wait_ready(READY_WAIT, "mbist_start: mbist_en low");
+    $display("mbist_start: %0d transfers completed after mbist_en rose, ready rose %0d clk cycles after mbist_en fell",
+             taken_after_rise, ready_cycles);
+
+    set_receivers(1, 1'b0);
+    drain(2000, "mbist_start");
+    register_expect(0, 2, 32'd0, "mbist_start: overflow queues at the end");
+  endtask
+
   // RUN: SHIFT
   task automatic test_shift();
     start_up();
@@ -1480,14 +1680,17 @@ module rri_top_tb;
     case (test_name)
       "workload":       test_workload();
       "overflow_drain": test_overflow_drain();
+      "bank_full":      test_bank_full();
       "reservation":    test_reservation();
       "lane_enable":    test_lane_enable();
       "reset_func":     test_reset_func();
       "reset_rr":       test_reset_rr();
       "reset_sweep":    test_reset_sweep();
+      "rr_cut_frame":   test_rr_cut_frame();
       "registers":      test_registers();
       "mbist":          test_mbist();
       "mbist_fault":    test_mbist();
+      "mbist_start":    test_mbist_start();
       "shift":          test_shift();
       "random":         test_random();
       "smoke":          test_smoke();
