@@ -18,7 +18,7 @@ module rri_top_tb;
   localparam int RESET_LATENCY = 8;         // cycles for a reset edge to reach the logic
   localparam int BIST_CYCLES = 4096;        // clk cycles from mbist_en to done
   localparam int BIST_ACCESSES = 10 * 128;  // March C- accesses over 128 words
-  localparam int WORKLOAD_GOAL = 7600;      // replies per 1,000 cycles
+  localparam int WORKLOAD_GOAL = 1900 * LANES; // replies per 1,000 cycles
   localparam int DRAIN_SLACK = 32;          // drain bound is N + 32 cycles
   localparam int BANK_DEPTH = 128;          // replies a lane's bank holds
   localparam int OVERFLOW_DEPTH = 128;      // replies a direction's overflow queue holds
@@ -1539,6 +1539,11 @@ module rri_top_tb;
     wait_ready(READY_WAIT, "mbist_start: mbist_en low");
     $display("mbist_start: %0d transfers completed after mbist_en rose, ready rose %0d clk cycles after mbist_en fell",
              taken_after_rise, ready_cycles);
+    // interface specification, Memory BIST: transfers at the first six edges at most, ready from the fifth edge
+    if (taken_after_rise > 6)
+      check_failed($sformatf("mbist_start: %0d transfers after mbist_en rose, at most 6 allowed", taken_after_rise));
+    if (ready_cycles < 5)
+      check_failed($sformatf("mbist_start: ready rose %0d clk cycles after mbist_en fell, 5 at the least", ready_cycles));
 
     set_receivers(1, 1'b0);
     drain(2000, "mbist_start");
