@@ -261,8 +261,10 @@ the input changes. Every flop resets synchronously, so ``clk`` must run while
        is ignored. Replies held in the block are lost, credits return to 16
        a lane and the BIST engines go idle. Register values survive, and the
        register ring keeps running. After the reset, ``ready`` stays low until
-       a settings round that started after it has completed, at most 32
-       ``rr_clk`` cycles.
+       a settings round that started after it has completed. While
+       ``mbist_en`` is low, ``ready`` rises no later than 32 ``rr_clk``
+       cycles after the later of the ``rst_n`` rise and 8 ``rr_clk`` cycles
+       after the ``rr_rst_n`` rise.
    * - ``rr_rst_n``
      - 8 ``rr_clk`` cycles
      - ``rr_in_*`` is ignored and ``rr_out_valid`` is low. Registers return
@@ -284,10 +286,11 @@ At power-up:
    after ``rr_rst_n`` rises.
 
 After power-up either reset may come alone. A register write sent while
-``rst_n`` is low is kept and applied within 32 ``rr_clk`` cycles after
-``rst_n`` ends, so settings that must hold from the first reply should be
-written before ``rst_n`` is released. A setting written later is in force in
-the ``clk`` domain no later than 24 ``rr_clk`` cycles after its beat 2. The
+``rst_n`` is low is kept and applied by the first round that starts after the
+reset ends, before ``ready`` rises, so settings that must hold from the first
+reply should be written before ``rst_n`` is released. A setting written later
+is in force in the ``clk`` domain no later than 24 ``rr_clk`` cycles after the
+edge at which its beat 2 enters ``rr_in``. The
 interface specification, section Resets, gives the full rules.
 
 Each D2D receiver must be reset by the same ``rst_n`` as the block, so that
@@ -392,8 +395,13 @@ Memory BIST
 Memory BIST tests all 170 macros. With ``clk`` and ``rr_clk`` running and
 the block holding no reply (for example right after ``rst_n`` and before any
 slice traffic), the chip raises ``mbist_en``. It is a quasi-static input with
-its own synchronizers. The slices see ``ready`` low while it is high, and
-every engine is done no later than 4,096 ``clk`` cycles after it rises.
+its own synchronizers. A slice transfer can still complete at the first
+six rising ``clk`` edges after it rises, and such replies are delivered
+before the engines that would overwrite them start. ``ready`` stays low from
+then on, and can rise again from the fifth rising edge after ``mbist_en``
+falls. Every engine is done no later than 4,096 ``clk`` cycles after the rise,
+or 1,400 cycles after the last reply taken after the rise has left on a D2D
+port, whichever is later.
 
 The result is read over the register ring. A read frame is three beats on
 consecutive ``rr_clk`` cycles, and beats 1 and 2 come back at ``rr_out``
@@ -641,6 +649,3 @@ The block is not signed off. These items are open.
 - In the layout mode the first stages of the two reset synchronizers stay
   unconstrained, since their D is the asynchronous reset input, and outside
   shift so does the shift-clock generator, since ``test_clk`` does not run.
-- The testbench's throughput goal (7,600 replies per 1,000 cycles, 7,935
-  measured) does not scale with ``LANES``, so the workload run can meet it
-  only at ``LANES`` = 4.

@@ -317,18 +317,21 @@ register. A reply taken is never lost and never duplicated, except that
 - while ``rst_n`` is in effect,
 - after ``rst_n``, until the partition's settings have reached the ``clk``
   domain (section Clock crossings),
-- while ``mbist_en`` is high,
-- when the input stage cannot take another reply because its banks are full,
-- for a few cycles while the input stage takes over a new ``LANE_ENABLE``
-  value.
+- while ``mbist_en`` is high, from the sixth rising ``clk`` edge after it
+  rises until the fifth edge after it falls (section Memory BIST),
+- when the enabled banks of either direction cannot take another reply, so
+  full banks of one direction also hold back the slice's replies of the
+  other,
+- for up to three cycles while the input stage takes over a new
+  ``LANE_ENABLE`` value.
 
 The list is not exhaustive, so the testbench must not expect ``ready`` high
 in any given cycle, only the bounds stated here and the throughput of section
 Egress.
 
-After ``rst_n`` rises, with ``mbist_en`` low and ``rr_rst_n`` high for at
-least the wait of section Resets, ``ready`` rises no later than 32 ``rr_clk``
-cycles later.
+While ``mbist_en`` is low, ``ready`` rises no later than 32 ``rr_clk`` cycles
+after the later of the ``rst_n`` rise and 8 ``rr_clk`` cycles after the
+``rr_rst_n`` rise.
 
 Slice 0 of a stop owns lanes 0 to ceil(``LANES``/2) - 1 of each direction, and
 slice 1 owns the rest. A slice writes each reply into a bank of the reply's
@@ -483,8 +486,9 @@ leaves through a drain. A prefetch in flops guarantees that a drain booked 12
 cycles earlier always finds its reply.
 
 While a queue drains, one lane a cycle carries the queue's head instead of a
-ring reply, and the other lanes keep their open slots. The direction therefore
-keeps delivering up to ``LANES`` replies a cycle.
+ring reply, and the other lanes keep their open slots. A lane whose receiver
+stalls therefore does not slow the other lanes of its direction, which keep
+delivering one reply a cycle each, from the ring or from the drain.
 
 The drain is bounded. Once every lane of the direction has a free credit
 whenever the booking asks for one, a queue holding N replies is empty within
@@ -499,8 +503,9 @@ keeps its own order. The receiver identifies a reply by its header. The
 latency of a single reply is not specified.
 
 With all eight slices sending and every receiver at 16 credits and r = 1, both
-ports together must deliver at least 7,600 replies per 1,000 cycles over a
-steady window, against a peak of 8,000. The workload run prints this as
+ports together must deliver at least 1,900 x ``LANES`` replies per 1,000
+cycles over a steady window, against a peak of 2,000 x ``LANES`` (7,600 of
+8,000 at ``LANES`` = 4). The workload run prints this as
 ``FIGURE egress_replies_per_kcycle``.
 
 
@@ -556,6 +561,9 @@ later.
   ends before its third beat is forwarded and changes no register, although a
   short read may leave with beat 1 replaced. Beats past the third, before
   ``valid`` drops, are forwarded and ignored.
+- After ``rr_rst_n`` the input register and every node take and forward no
+  beat until their ``valid`` input has been low once, so the tail of a frame
+  that runs through the reset is dropped.
 - A read of an undefined address returns zero. A write to a read-only or
   undefined address is ignored. Bits above a register's width read as zero and
   are ignored when written.
@@ -659,9 +667,12 @@ A lane enable acts only on the slices' bank choice. The arbiters and the
 egress keep serving a disabled lane, so its bank drains, its held slots are
 released or used, and its marks still work.
 
-A setting written at beat 2 is in force in the ``clk`` domain no later than 24
-``rr_clk`` cycles later. ``STATUS[0]`` shows the state of the last crossing
-round, so after ``rst_n`` it may still read one until the next round.
+A setting is in force in the ``clk`` domain no later than 24 ``rr_clk`` cycles
+after the edge at which beat 2 of its write enters ``rr_in``. A new
+``LANE_ENABLE`` is in force once every reply taken from then on goes to a lane
+that it enables. ``STATUS[0]`` shows the state of the last crossing round, so
+after ``rst_n`` it may still read one until the next round. A status word that
+a read returns is at most 24 ``rr_clk`` cycles old.
 ``MBIST``, ``OVERFLOW`` and ``STATUS`` cross as whole words, so one read never
 mixes values from different ``clk`` cycles, and a read that shows done also
 shows the final fail bits.
@@ -696,14 +707,18 @@ Clock crossings
        handshake carries no settings.
    * - ``mbist_en``
      - port, ``clk``
-     - Two-flop synchronizer in each BIST engine.
+     - Two-flop synchronizer at the top, whose output drives the top's engine
+       and passes a second two-flop synchronizer in each partition.
    * - ``test_mode``, ``scan_en``
      - port
      - Static. They change only while every clock is stopped low.
 
-Either side's reset returns its half of the handshake to idle, and the next
-round then completes, so the crossing recovers from either reset alone.
-Settings live in ``rr_clk`` registers and survive ``rst_n``.
+``rr_rst_n`` returns the ``rr_clk`` half of the handshake to idle, and the
+next round then completes. The ``clk`` half has no reset and runs on through
+``rst_n``, so a round under way completes, and the status word changes only
+as the ``clk`` side acknowledges a round, never while the ``rr_clk`` side
+loads it. The crossing recovers from either reset alone. Settings live in
+``rr_clk`` registers and survive ``rst_n``.
 
 
 Resets
@@ -712,8 +727,9 @@ Resets
 ``rst_n`` and ``rr_rst_n`` are asynchronous and active low. Each reaches its
 logic through a synchronizer, so the logic behind a port enters and leaves
 reset no later than 8 cycles of its own clock after the reset input changes.
-Every flop has a synchronous reset, so ``clk`` must run while ``rst_n`` is low
-and ``rr_clk`` while ``rr_rst_n`` is low.
+Every flop has a synchronous reset, except the ``clk`` half of each crossing
+handshake (section Clock crossings), so ``clk`` must run while ``rst_n`` is
+low and ``rr_clk`` while ``rr_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +753,8 @@ and ``rr_clk`` while ``rr_rst_n`` is low.
 
 After ``rr_rst_n`` rises, the first frame may start 8 ``rr_clk`` cycles later.
 A frame that starts earlier is acted on whole or discarded. A frame cut by
-``rr_rst_n`` is lost, and its tail is discarded as a short frame, so every
-later frame is aligned.
+``rr_rst_n`` is lost, and its tail is dropped (section Register ring), so
+every later frame is aligned.
 
 At power-up both resets must be asserted, and ``rst_n`` must stay low until
 ``rr_rst_n`` has been low for 8 ``rr_clk`` cycles. Until its reset has reached
@@ -750,11 +766,10 @@ come alone, as the table says.
 After ``rst_n`` alone, the ``clk`` side holds its settings invalid and every
 ``ready`` low until a handshake round that started after the reset ended has
 completed, so the ring never runs with settings that differ from the
-registers. The round that may be out when the reset ends carries a word taken
-before it, so the ``clk`` side acknowledges that round and drops its word. A
-register write that arrives while ``rst_n`` is in effect is kept in the
-``rr_clk`` register and reaches ``clk`` in the second round after ``rst_n``,
-within 32 ``rr_clk`` cycles.
+registers. The ``clk`` side drops the round that may be out when the reset
+ends and applies the next one. A register write that arrives while ``rst_n``
+is in effect is kept in the ``rr_clk`` register and applied by the first
+round that starts after the reset ends, before ``ready`` rises.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -827,7 +842,9 @@ Test modes
      - ``clk``, ``rr_clk``
 
 ``test_mode`` and ``scan_en`` change only while ``clk``, ``rr_clk`` and
-``test_clk`` are all stopped low. Every clock root has a plain mux that
+``test_clk`` are all stopped low. In func mode ``clk`` and ``rr_clk`` may also
+stop low together and restart, and the block then resumes with every reply
+and setting kept. Every clock root has a plain mux that
 selects the shift phase when ``test_mode`` and ``scan_en`` are both high, and
 the functional clock otherwise. ``rst_n`` and ``rr_rst_n`` stay high in
 shift and capture.
@@ -867,24 +884,34 @@ Each partition has one engine for its 10 x ``LANES`` macros (40 at
 run in parallel while ``mbist_en`` is high.
 
 - Start. ``mbist_en`` may rise only while the block holds no reply, for
-  example directly after ``rst_n``. Each engine synchronizes it and runs March
-  C- on every macro: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0,
-  with all-zero and all-one words.
+  example directly after ``rst_n``. A slice transfer can still complete at
+  the first six rising ``clk`` edges after the rise, and such replies are
+  kept and delivered. A partition's engine starts once its input registers
+  and banks are empty. The top's engine starts once the egress books no slot
+  for the overflow queues, no booked write or drain is on its way and both
+  queues are empty. The egress books no overflow slot while ``mbist_en`` is
+  in effect. Each engine then runs March C- on every macro: up w0, up r0 w1,
+  up r1 w0, down r0 w1, down r1 w0, up r0, with all-zero and all-one words.
 - Done. Each engine raises done no later than 4,096 ``clk`` cycles after
-  ``mbist_en`` rises. Done stays high while ``mbist_en`` stays high. The top
-  raises its done when all five engines are done.
+  ``mbist_en`` rises, or, where replies were taken after the rise, no later
+  than 1,400 cycles after the last of them has left on a D2D port, whichever
+  is later. Done stays high while ``mbist_en`` stays high. The top raises its
+  done when all five engines are done.
 - Fail. An engine raises fail on any mismatch, and fail stays high until
   ``mbist_en`` falls.
 - End. ``mbist_en`` low returns every engine to idle with done and fail low,
   and gives the macros back to the function. The macros' contents are then
-  undefined, which is harmless because the queues were empty.
+  undefined, which is harmless because the queues were empty. ``ready`` can
+  rise from the fifth rising ``clk`` edge after ``mbist_en`` falls.
 
 Results are read through the register ring, from ``MBIST`` at the top node and
 ``STATUS`` at each stop. The macro simulation model can plant a fault in which
 bit 0 of word 5 reads as one in every macro whose instance path contains a
-given text (plusarg ``+sram_fault=TEXT``). With ``+sram_fault=u_stop2`` a run
-must end with ``MBIST[0]``, ``[1]`` and ``[4]`` set and the other fail bits
-clear.
+given text (plusarg ``+sram_fault=TEXT``). One macro's path is
+``u_stopK.g_lane[I].u_bank.g_macro[M]`` in a partition (I = direction x
+``LANES`` + lane, M = 0 to 4) and ``u_overflowD.g_macro[M]`` at the top. With
+``+sram_fault=u_stop2`` a run must end with ``MBIST[0]``, ``[1]`` and ``[4]``
+set and the other fail bits clear.
 
 
 Requests that meet
@@ -926,13 +953,14 @@ Requests that meet
        follows a write to the same register, after the one idle cycle,
        returns the written value, or the old value if the write was ignored.
    * - A register write during ``rst_n``
-     - Kept in the ``rr_clk`` register and applied in the first round after
-       ``rst_n``.
+     - Kept in the ``rr_clk`` register and applied by the first round that
+       starts after the reset ends, before ``ready`` rises.
    * - A register write during ``rr_rst_n``
      - Ignored.
    * - A settings change and marks already out
      - Marks stay out. The new ``RES_COUNT`` applies from the cycle it arrives
        in ``clk``.
    * - A lane disable and a reply in the input stage
-     - The order is free. A reply whose bank was chosen before the setting
-       arrived goes to that bank.
+     - The order is free until the new value is in force (section Registers).
+       A reply whose bank was chosen before the setting arrived goes to that
+       bank.

@@ -333,14 +333,17 @@ Resets
 synchronizes each with ``sync_2ff`` in its own domain and sends it to every
 partition through registers of equal depth, so all stops leave reset in the
 same cycle. Every flop has a synchronous reset, since no ASAP7 scan flop has
-an asynchronous one. What each reset alone does, the minimum lengths, and the
+an asynchronous one, except the ``clk`` half of each crossing handshake,
+which runs on through ``rst_n`` so that a reset never moves the status word
+under a load in ``rr_clk``. What each reset alone does, the minimum lengths, and the
 wait before the first register-ring frame are in the interface specification,
 section Resets.
 
 Register settings live in ``rr_clk`` registers and reach ``clk`` through a
 continuous four-phase handshake that copies the whole settings word every
-round. After ``rst_n`` the ``clk`` side holds ``ready`` low until its first
-round, so the ring never runs with settings other than the registers'.
+round. A register write during ``rst_n`` is applied by the first round that
+starts after the reset ends, before ``ready`` rises, so the ring never runs
+with settings other than the registers'.
 
 
 Floorplan
@@ -520,11 +523,11 @@ them.
      - Derivation
    * - Slice ports (top)
      - 364 ps outside, 518 ps inside
-     - 909 - 27 ps uncertainty - 364. Inside, 150 ps for the top buffer and
-       wire and 368 ps for the partition.
+     - 909 - 27 ps uncertainty - 364. Inside, 70 ps for the top buffer and
+       wire and 448 ps for the partition.
    * - Slice ports (partition)
-     - 514 ps outside, 368 ps inside
-     - The top's 364 plus its 150 count as outside.
+     - 434 ps outside, 448 ps inside
+     - The top's 364 plus its 70 count as outside.
    * - D2D ports
      - 455 ps outside, 427 ps from the egress register
      - 909 - 27 - 455. The D2D output registers sit by the east edge.
@@ -551,7 +554,7 @@ them.
      - Three hops of about 350 um, section Pipeline.
 
 ``test_mode``, ``scan_en`` and ``stop_id`` are constant in each mode and go to
-case analysis. ``mbist_en`` passes a synchronizer in each engine. Placed slack
+case analysis. ``mbist_en`` passes a synchronizer at the top and another in each partition. Placed slack
 at SS, with scan flops, clock gates, OCV and uncertainty in, must come within
 5% of the period before routing starts.
 
