@@ -79,10 +79,7 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=g_macro[0]",
       "+test=shift",
-      "+test=random +seed=7",
-      "+test=mbist_start",
-      "+test=bank_full",
-      "+test=rr_cut_frame"
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1682,18 +1682,21 @@ module rri_top_tb;
     $display("rri_top_tb: test %s, seed %0d, clk period %0d ps, LANES %0d", test_name, seed,
              clk_high_ps + clk_low_ps, LANES);
 
+    // The sign-off takes at most 12 bench runs, so the full banks and the cut register frames follow the
+    // overflow drain and the register-ring reset, and the BIST start comes before BIST, each from a new
+    // start-up. The BIST start counts transfers from zero, so it runs first.
     case (test_name)
       "workload":       test_workload();
-      "overflow_drain": test_overflow_drain();
+      "overflow_drain": begin test_overflow_drain(); test_bank_full(); end
       "bank_full":      test_bank_full();
       "reservation":    test_reservation();
       "lane_enable":    test_lane_enable();
       "reset_func":     test_reset_func();
-      "reset_rr":       test_reset_rr();
+      "reset_rr":       begin test_reset_rr(); test_rr_cut_frame(); end
       "reset_sweep":    test_reset_sweep();
       "rr_cut_frame":   test_rr_cut_frame();
       "registers":      test_registers();
-      "mbist":          test_mbist();
+      "mbist":          begin test_mbist_start(); test_mbist(); end
       "mbist_fault":    test_mbist();
       "mbist_start":    test_mbist_start();
       "shift":          test_shift();
