@@ -56,7 +56,15 @@ set slice_outside [expr {364 + 70}]
 set slice_inputs [get_ports {slice*_valid slice*_data[*]}]
 set slice_outputs [get_ports {slice*_ready}]
 set_input_delay {*}$clk_reference -max $slice_outside $slice_inputs
-set_input_delay {*}$clk_reference -min 0 $slice_inputs
+
+# The slices' data is timed at the top from the top's mean register arrival,
+# which at FF leads this partition's by about 75 ps: the top's trunk to the
+# partition pins shrinks less from SS to FF than the trees do, and the top
+# balances the two at SS. The top's port buffer takes back about 15 ps, so hold
+# at the slice inputs counts from 60 ps before this partition's mean (trial
+# top-15a). A lead of 70 ps took 8.5 ps of setup at SS (trial stop-12c).
+set slice_hold_lead 60
+set_input_delay {*}$clk_reference -min [expr {-$slice_hold_lead}] $slice_inputs
 set_output_delay {*}$clk_reference -max $slice_outside $slice_outputs
 set_output_delay {*}$clk_reference -min 0 $slice_outputs
 

@@ -97,6 +97,32 @@ puts "channel branches: $branches buffers on $branched_nets nets"
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.50
 
+# OUTPUT BUFFERS AT THEIR PINS
+# An output buffer's place along its wire costs the placer nothing, and one
+# ring output buffer stood 124 um from its pin, whose 332 ps of slew at SS
+# then reached the next partition over the top's limit (trial stop-12a). Every
+# output buffer goes beside its pin, so that the long wire lies inside, where
+# repair buffers it. Input buffers stay where the placer puts them: at their
+# pins, a BUFx2 drove the long wire and ring inputs missed setup by 65 ps
+# (trial stop-12b).
+set core [$block getCoreArea]
+set moved 0
+foreach inst $port_buffers {
+    set bterm ""
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { set bterm [lindex [$net getBTerms] 0] }
+    if {$bterm eq "" || [$bterm getIoType] ne "OUTPUT"} continue
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "output buffers placed at their pins: $moved"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
