@@ -85,12 +85,13 @@ foreach clock [lsort -unique [concat $stop_clocks $d2d_clocks $ring_in_clock $ri
 # slice inputs, timed from the group's mean, keep their hold. The lead is held
 # to shift_lead_bound: the tree stage keeps it under 25 ps by its own estimate,
 # which has read up to 47 ps short of the routed layout, and flat clock checks
-# measure it there. Where the partitions
+# measure it there. A bound of 40 ps was missed by 2.6 ps with the estimate at
+# 14.6 ps (trial top-15b). Where the partitions
 # stand as blocks, the mean arrival counts the top's registers alone, and the
 # D2D credit and scan inputs, which feed the top's own registers, hold from the
 # whole bound earlier. That covers the chip's mean that flat timing takes,
 # which moves by the partitions' share of the registers times their lead.
-set shift_lead_bound 40
+set shift_lead_bound 50
 set partitions_as_blocks [expr {![get_property [get_cells u_stop0] is_hierarchical]}]
 set hold_lead [expr {$sdc_mode eq "shift" && $partitions_as_blocks ? $shift_lead_bound : 0}]
 

@@ -30,6 +30,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 1
+
+# In shift the settings handshake's acknowledge, on the clk root, reaches the
+# first stage of its synchronizer, on the rr_clk root, within the same phase.
+# This repair sees only the functional constraints, and flat timing read
+# -1.6 ps of hold there at FF in shift, where this partition alone read
+# +5.7 ps (trial top-15b). Two BUFx2 (about 11.5 ps each at FF) go ahead of
+# its D. Outside shift the path is a crossing with the whole clk period.
+set sync_input [get_pins {u_rr_crossing.u_acknowledge_sync.stage1$_DFF_P_/D}]
+lassign [[[$block findInst {u_rr_crossing.u_acknowledge_sync.stage1$_DFF_P_}] findITerm D] getAvgXY] ok sync_x sync_y
+for {set count 0} {$count < 2} {incr count} {
+    insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -load_pins $sync_input \
+        -location [list [expr {$sync_x / double($dbu)}] [expr {$sync_y / double($dbu)}]] -buffer_name sync_hold
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
