@@ -1477,10 +1477,68 @@ module rri_top_tb;
   endtask
 
   // RUN: MEMORY BIST STARTED RIGHT AFTER A BURST
-  // Slice 0 keeps one lane a direction, and its burst takes every credit of d2d1 lane 0 for 90 cycles.
-  // BIST then starts as the last reply leaves, so replies that the port still takes meet a lane with no
-  // credit and must wait in the block until the credits come back or BIST ends.
+  // Slice 0 of a stop keeps one lane a direction, and its burst takes every credit of d2d1 lane 0 for 90
+  // cycles. BIST then starts as the last reply leaves, so replies that the port still takes meet a lane with
+  // no credit and must wait in the block until the credits come back or BIST ends. From slice 6, at the last
+  // stop, they also meet slots booked for the overflow queue before BIST stopped such bookings, and are
+  // written there.
   task automatic test_mbist_start();
+    mbist_start_from(0);
+    mbist_start_from(6);
+    mbist_start_without_credits();
+  endtask
+
+  // Slices 6 and 7 take every credit of d2d1 for 250 cycles, so the replies that meet slots booked for the
+  // overflow queue before BIST stopped such bookings find no lane to drain by until the credits return.
+  task automatic mbist_start_without_credits();
+    int waited;
+    int rise_cycle;
+    int accepted_before;
+    int delivered_before;
+    string where;
+
+    where = "mbist_start without credits";
+    start_up();
+    accepted_before = u_model.accepted;
+    delivered_before = u_model.delivered[1];
+    set_receivers(250, 1'b0);
+    for (int slice = 6; slice < 8; slice++) begin
+      slice_rate[slice] = 100;
+      slice_direction[slice] = 2;
+    end
+    slice_limit[6] = slice_transfers[6] + 16 * ((LANES + 1) / 2);
+    slice_limit[7] = slice_transfers[7] + 16 * (LANES - (LANES + 1) / 2);
+    slice_enable = 8'hC0;
+    waited = 0;
+    while ((u_model.accepted - accepted_before < 16 * LANES || u_model.pending() > 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_model.accepted - accepted_before != 16 * LANES || u_model.delivered[1] - delivered_before != 16 * LANES)
+      check_failed($sformatf("%s: bursts gave %0d transfers and %0d replies on d2d1, %0d of each expected", where,
+                             u_model.accepted - accepted_before, u_model.delivered[1] - delivered_before, 16 * LANES));
+
+    @(negedge clk);
+    mbist_en = 1'b1;
+    rise_cycle = u_model.cycle;
+    @(posedge clk);
+    slice_limit[6] = -1;
+    slice_limit[7] = -1;
+    while (u_model.cycle - rise_cycle < BIST_CYCLES)
+      @(posedge clk);
+    wait_settings();
+    register_expect(0, 1, 32'd1, {where, ": MBIST when the bound has passed"});
+
+    stop_traffic();
+    @(negedge clk);
+    mbist_en = 1'b0;
+    wait_ready(READY_WAIT, {where, ": mbist_en low"});
+    set_receivers(1, 1'b0);
+    drain(2000, where);
+    register_expect(0, 2, 32'd0, {where, ": overflow queues at the end"});
+  endtask
+
+  task automatic mbist_start_from(input int slice);
     logic [31:0] enables;
     int waited;
     int rise_cycle;
@@ -1488,8 +1546,14 @@ module rri_top_tb;
     int fall_rr_cycle;
     int taken_after_rise;
     int ready_cycles;
+    int accepted_before;
+    int delivered_before;
+    string where;
 
+    where = $sformatf("mbist_start from slice %0d", slice);
     start_up();
+    accepted_before = u_model.accepted;
+    delivered_before = u_model.delivered_lane[1][0];
     enables = ALL_LANES;
     for (int direction = 0; direction < 2; direction++)
       for (int lane = 1; lane <= last_lane(0, LANES); lane++)
@@ -1499,33 +1563,34 @@ module rri_top_tb;
     wait_settings();
 
     // burst of sixteen direction 1 replies
-    slice_rate[0] = 100;
-    slice_direction[0] = 2;
-    slice_limit[0] = 16;
-    slice_enable = 8'h01;
+    slice_rate[slice] = 100;
+    slice_direction[slice] = 2;
+    slice_limit[slice] = slice_transfers[slice] + 16;
+    slice_enable = 8'(1 << slice);
     waited = 0;
-    while ((u_model.accepted < 16 || u_model.pending() > 0) && waited < 400) begin
+    while ((u_model.accepted - accepted_before < 16 || u_model.pending() > 0) && waited < 400) begin
       @(posedge clk);
       waited++;
     end
-    if (u_model.accepted != 16 || u_model.delivered_lane[1][0] != 16)
-      check_failed($sformatf("mbist_start: burst gave %0d transfers and %0d replies on d2d1 lane 0, 16 of each expected",
-                             u_model.accepted, u_model.delivered_lane[1][0]));
+    if (u_model.accepted - accepted_before != 16 || u_model.delivered_lane[1][0] - delivered_before != 16)
+      check_failed($sformatf("%s: burst gave %0d transfers and %0d replies on d2d1 lane 0, 16 of each expected",
+                             where, u_model.accepted - accepted_before,
+                             u_model.delivered_lane[1][0] - delivered_before));
 
-    // mbist_en rises in the cycle after the last reply left, and slice 0 offers from the next cycle on
+    // mbist_en rises in the cycle after the last reply left, and the slice offers from the next cycle on
     @(negedge clk);
     mbist_en = 1'b1;
     rise_cycle = u_model.cycle;
     @(posedge clk);
-    slice_limit[0] = -1;
+    slice_limit[slice] = -1;
 
     while (u_model.cycle - rise_cycle < BIST_CYCLES)
       @(posedge clk);
-    taken_after_rise = u_model.accepted - 16;
+    taken_after_rise = u_model.accepted - accepted_before - 16;
     wait_settings();
-    register_expect(0, 1, 32'd1, "mbist_start: MBIST when the bound has passed");
+    register_expect(0, 1, 32'd1, {where, ": MBIST when the bound has passed"});
     for (int stop = 0; stop < STOPS; stop++)
-      register_expect(stop + 1, 3, u_model.expected_stop_status(stop, "", 1), "mbist_start: STATUS after BIST");
+      register_expect(stop + 1, 3, u_model.expected_stop_status(stop, "", 1), {where, ": STATUS after BIST"});
 
     // back to function
     stop_traffic();
@@ -1533,21 +1598,21 @@ module rri_top_tb;
     mbist_en = 1'b0;
     fall_cycle = u_model.cycle;
     fall_rr_cycle = u_ring.cycle;
-    while (slice_ready[0] !== 1'b1 && u_ring.cycle - fall_rr_cycle < READY_WAIT)
+    while (slice_ready[slice] !== 1'b1 && u_ring.cycle - fall_rr_cycle < READY_WAIT)
       @(negedge clk);
-    ready_cycles = (slice_ready[0] === 1'b1) ? u_model.cycle - fall_cycle : -1;
-    wait_ready(READY_WAIT, "mbist_start: mbist_en low");
-    $display("mbist_start: %0d transfers completed after mbist_en rose, ready rose %0d clk cycles after mbist_en fell",
-             taken_after_rise, ready_cycles);
+    ready_cycles = (slice_ready[slice] === 1'b1) ? u_model.cycle - fall_cycle : -1;
+    wait_ready(READY_WAIT, {where, ": mbist_en low"});
+    $display("%s: %0d transfers completed after mbist_en rose, ready rose %0d clk cycles after mbist_en fell",
+             where, taken_after_rise, ready_cycles);
     // interface specification, Memory BIST: transfers at the first six edges at most, ready from the fifth edge
     if (taken_after_rise > 6)
-      check_failed($sformatf("mbist_start: %0d transfers after mbist_en rose, at most 6 allowed", taken_after_rise));
+      check_failed($sformatf("%s: %0d transfers after mbist_en rose, at most 6 allowed", where, taken_after_rise));
     if (ready_cycles < 5)
-      check_failed($sformatf("mbist_start: ready rose %0d clk cycles after mbist_en fell, 5 at the least", ready_cycles));
+      check_failed($sformatf("%s: ready rose %0d clk cycles after mbist_en fell, 5 at the least", where, ready_cycles));
 
     set_receivers(1, 1'b0);
-    drain(2000, "mbist_start");
-    register_expect(0, 2, 32'd0, "mbist_start: overflow queues at the end");
+    drain(2000, where);
+    register_expect(0, 2, 32'd0, {where, ": overflow queues at the end"});
   endtask
 
   // RUN: SHIFT
