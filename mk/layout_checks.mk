@@ -142,7 +142,7 @@ define expect_failure
 	  [ "$$(cat $$status)" != 0 ] || { echo "FAIL check-layout-cases: $${status%.status}.log passed on a bad input"; bad=1; }; \
 	done; \
 	while read -r pattern; do \
-	  cat $(1) | grep -qE "$$pattern" || { echo "FAIL check-layout-cases: no line matches '$$pattern' in $(1)"; bad=1; }; \
+	  grep -qhE "$$pattern" $(1) || { echo "FAIL check-layout-cases: no line matches '$$pattern' in $(1)"; bad=1; }; \
 	done < $(2); \
 	unexpected=$$(cat $(1) | grep -E '^(FAIL|OPEN) ' | grep -vE -f $(2) || true); \
 	if [ -n "$$unexpected" ]; then echo "FAIL check-layout-cases: unexpected lines:"; echo "$$unexpected" | sed 's/^/    /'; bad=1; fi; \
