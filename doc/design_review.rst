@@ -172,9 +172,11 @@ S5 was found by the testbench.
        write made during ``rst_n`` is lost.
      - medium
      - Settings live in ``rr_clk`` registers and survive ``rst_n``. The
-       ``clk`` side holds ``ready`` low until its first handshake round, and
-       a write during ``rst_n`` reaches ``clk`` in the first round after it
-       (the interface specification, sections Clock crossings and Resets).
+       ``clk`` side holds ``ready`` low until a handshake round that started
+       after the reset ended has completed, and a write during ``rst_n`` is
+       applied by the first round that starts after the reset ends, before
+       ``ready`` rises (the interface specification, sections Clock
+       crossings and Resets).
      - bench run test=reset_func, and bench run test=reset_sweep
    * - S5
      - A settings round can be out when ``rst_n`` ends, carrying the word
@@ -183,8 +185,8 @@ S5 was found by the testbench.
        ``ready`` rises with the old enables and the first replies go to
        lanes that are now disabled. The bench found this case.
      - medium
-     - The ``clk`` side acknowledges the first round after reset and drops
-       its word. It applies settings from the second round, whose request
-       rose after the reset ended. Ready then rises one round later, still
+     - The ``clk`` side drops the round whose request was already out when
+       the reset ended, and applies the first round whose request it saw
+       low after the reset. Ready then rises at most one round later, still
        inside the specification's bound of 32 ``rr_clk`` cycles.
      - bench run test=lane_enable, and bench run test=reset_sweep
