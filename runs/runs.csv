@@ -70,3 +70,10 @@ top-14a,rri_top,"before 22b3d61, trial",detailed route,5.7,0,4.5,1,0,5863.9,,top
 top-14,rri_top,22b3d61,detailed route,5.7,0,4.4,1,0,5864.2,,top-14-signoff,"top-13 with the stacks back, a hold ECO at the request synchronizer and slew buffers on extracted wires: flat and own checks pass; whole sign-off SIGNOFF OPEN, 28 passed, DRC tool row open (setup +34.3 ps, hold +6.0 ps, 1.59% at 325.1 mW); a clean rebuild gives the same final DEF"
 release-1.0,rri_stop,f915156,sign-off,23.5,0,8.1,0,0,9875.6,69.2,release-1.0,"release run: make signoff from a clean checkout rebuilt stop-11 byte for byte (final DEF, netlist, SPEF; stream without time stamps); SIGNOFF PASS, 28 passed, figures as stop-11; cell area as sign-off counts it"
 release-1.0,rri_top,f915156,sign-off,34.3,0,6.0,1,0,5864.2,,release-1.0,"release run: make signoff from a clean checkout rebuilt top-14 byte for byte (final DEF, netlist, SPEF; stream without time stamps); SIGNOFF OPEN, 28 passed, DRC tool row open (2,784 M4.W.3, all inside partition macros); figures as top-14"
+stop-12a,rri_stop,"before ca398b0, trial",detailed route,36.4,0,11.1,0,0,9672,,stop-12-top-15,"new RTL and constraints on the scripts of release 1.0: a ring output buffer stood 124 um from its pin, 332 ps of slew at the next partition"
+top-15a,rri_top,"before ca398b0, trial",detailed route,-44.4,-139.4,-26.7,0,0,6192.8,,stop-12-top-15,"slew ECO buffers legalized far from their drivers; hold -22.5 ps at FF at slice inputs, which the hold ECO (992 ends, 2% cap) left alone"
+stop-12b,rri_stop,"before ca398b0, trial",placement,-64.7,-15476.3,-21.1,,,9385,,stop-12-top-15,"every port buffer at its pin: a BUFx2 drives each long input wire, ring inputs short"
+stop-12c,rri_stop,"before ca398b0, trial",detailed route,-8.5,-14.3,11.7,0,0,9886,,stop-12-top-15,"slice-input hold lead of 70 ps: delay cells took setup below zero"
+top-15b,rri_top,"before 99cde79, trial",detailed route,12.0,0,4.6,1,0,5957.0,,stop-12-top-15,"flat hold -1.6 ps at FF in shift at each partition's acknowledge synchronizer; lead 40.3 and 42.6 ps against 40; whole runs stopped"
+stop-12,rri_stop,99cde79,sign-off,4.5,0,11.5,0,0,9971.6,69.5,stop-12-top-15,"RTL mends and restored checks; output buffers at their pins; slice-input hold lead 60 ps; two buffers at the acknowledge synchronizer; SIGNOFF PASS, 28 passed (69.44 mW, 0.44%)"
+top-15,rri_top,99cde79,sign-off (unfinished),25.1,0,-11.0,1,0,5987.4,,stop-12-top-15,"RTL mends and restored checks; shift lead bound 50 ps; own checks and flat timing pass; whole sign-off unfinished: 16 checks pass, DRC tool row open (2,848), timing reports read -11.0 ps hold at FF in shift at rr_out ports; shift variant 49.90 mW, 0.47%"

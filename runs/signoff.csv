@@ -1,20 +1,20 @@
 name,figure,value
 rri_stop-func,bench_egress_replies_per_kcycle,7935
 rri_stop-func,bench_overflow_drain_cycles,111
-rri_stop-func,cell_area_um2,9875.65
+rri_stop-func,cell_area_um2,9971.61
 rri_stop-func,core_area_um2,30793
 rri_stop-func,die_area_um2,32360.6
 rri_stop-func,excepted_endpoints,172
 rri_stop-func,exceptions,10
-rri_stop-func,hold_slack_ns,0.008114
+rri_stop-func,hold_slack_ns,0.011545
 rri_stop-func,max_delays_ns,5.909
 rri_stop-func,period_ns,0.909
-rri_stop-func,power_mw,69.3853
-rri_stop-func,setup_slack_ns,0.023462
-rri_stop-func,synth_cells,43996
-rri_stop-func,timed_endpoints,139853
-rri_stop-func,wire_length_um,1.05518e+06
-rri_stop-shift,power_mw,8.55586
+rri_stop-func,power_mw,69.4439
+rri_stop-func,setup_slack_ns,0.004476
+rri_stop-func,synth_cells,43948
+rri_stop-func,timed_endpoints,139869
+rri_stop-func,wire_length_um,1.05781e+06
+rri_stop-shift,power_mw,8.67316
 rri_top-func,bench_egress_replies_per_kcycle,7935
 rri_top-func,bench_overflow_drain_cycles,111
 rri_top-func,cell_area_um2,5864.18
@@ -30,4 +30,4 @@ rri_top-func,setup_slack_ns,0.034338
 rri_top-func,synth_cells,21571
 rri_top-func,timed_endpoints,113285
 rri_top-func,wire_length_um,1.37068e+06
-rri_top-shift,power_mw,48.8385
+rri_top-shift,power_mw,49.9
