@@ -4,19 +4,20 @@ Nairobi-RRI integration notes
 Nairobi-RRI (``rri_top``) is placed once per compute-die edge of the memory
 die, between the eight L2 slices to its north and the D2D controller to its
 east. The outline is 963.36 x 240.84 um (run top-06). It holds four copies of
-the hardened partition ``rri_stop`` (146.88 x 220.32 um, run stop-11) in a row
+the hardened partition ``rri_stop`` (146.88 x 220.32 um, run stop-12) in a row
 from west to east, and the egress column at the east end. ``LANES`` is fixed
 at synthesis, and every width below is for ``LANES`` = 4. The protocols and
 the register map are in the interface specification.
 
-These notes describe release 1.0 (commit f915156), whose release run
-(release-1.0) rebuilt from a clean checkout the top's layout of run top-14
-and the partition's of run stop-11, byte for byte, and ran both levels'
-sign-off again with the same figures. Flat figures time the top with the
-four partition netlists and their parasitics. Sign-off figures time the top
-against the partition's timing views. The partition is signed off. The top's
-whole sign-off passes every check but DRC, which stays open on a tool row, so
-the block is not signed off (section Open items).
+These notes describe commit 99cde79, with the partition's layout of run
+stop-12 and the top's of run top-15. Both levels were built again for RTL
+mends and restored checks. Release 1.0 (commit f915156, release run
+release-1.0) is the earlier release. Flat figures time the top with the four
+partition netlists and their parasitics. Sign-off figures time the top
+against the partition's timing views. The partition is signed off (SIGNOFF
+PASS, run stop-12). The top is not signed off: its whole sign-off of
+top-15 did not finish, and its timing reports read a hold miss at FF in
+shift at the ``rr_out`` ports (section Open items).
 
 
 Pins
@@ -80,37 +81,38 @@ basis. ``rr_clk`` is asynchronous to ``clk`` and needs no phase relation.
      - Period
      - Modes
      - Roots inside the block
-     - Insertion at SS, run top-14
+     - Insertion at SS, run top-15
    * - ``clk``
      - 909 ps
      - func, capture, bist
      - A clock mux beside each partition's ``clk`` pin and one for each of
        the top's four phase groups, fed from the north-centre pin along the
        north strip.
-     - 610.4 ps flat to the latest flop or SRAM pin (limit 650 ps). Skew
-       84.9 ps (limit 120 ps). The top's registers stand 14.0 ps ahead of
+     - 632.8 ps flat to the latest flop or SRAM pin (limit 650 ps). Skew
+       81.0 ps (limit 120 ps). The top's registers stand 22.0 ps ahead of
        the partitions' register mean (limit 30 ps).
    * - ``rr_clk``
      - 10 ns
      - func, capture, bist
      - A mux beside each partition's ``rr_clk`` pin and the ``rr_clk`` root
        of top group 3.
-     - The top's 34 ``rr_clk`` port registers at 603.8 ps mean, within
-       2.9 ps of each other (sign-off, partitions as timing views). The
-       partitions' registers were not measured flat after routing.
+     - The top's ``rr_clk`` registers at a mean of 620.5 ps at SS
+       (sign-off's reference, partitions as timing views); their spread was
+       not recorded, since the whole run did not finish. In func the
+       partitions' ``rr_clk`` registers are not measured flat.
    * - ``test_clk``
      - 1.25 ns
      - shift
      - The shift-clock generator in the west strip. Four ICGx4 phase gates
        drive 0.16 um phase lines on M6 and M7, with a repeater every 320 um,
        to the muxes.
-     - 676.1 ps flat through the generator (limit 765 ps).
+     - 708.4 ps flat through the generator (limit 765 ps).
    * - ``shift_clk0`` to ``shift_clk3``
      - 5 ns
      - shift
      - Phase k clocks both clock pins of ``u_stop``\ k and top group k.
      - In the ``test_clk`` figure. The partitions lead their top groups by
-       -0.2, 38.0, 12.6 and 19.4 ps flat (bound 40 ps).
+       44.0, 31.0, -6.5 and 29.1 ps flat (bound 50 ps).
 
 Top group 0 is the egress of direction 0 and group 1 the egress of direction
 1. Group 2 holds the overflow queue of direction 0, the closing pipe, the
@@ -123,24 +125,26 @@ reference from the sign-off command's SDC helper (``at_mean_arrival``), which
 sets a reference pin at each corner. Where the partitions stand as timing
 views, only the top's own registers count. The neighbour's share of a port
 path therefore ends, for an input, or starts, for an output, at the clock
-edge as it reaches the block's average register. On run top-14 the top's
-``clk`` registers had a mean late arrival of 568.2 ps at SS and the
-partitions' 582.2 ps, within 1.3 ps of each other (flat timing). The shift
-phases count from the ``test_clk`` edge at the port.
+edge as it reaches the block's average register. On run top-15 the top's
+``clk`` registers had a mean late arrival of 582.7 ps at SS and the
+partitions' 604.6 ps, and the four partitions' means lay within 14.1 ps of
+each other (flat clock checks). The shift phases count from the
+``test_clk`` edge at the port.
 
 At the partition's own pins the reference is its mean register arrival in
-its sign-off (run stop-11):
+its sign-off (run stop-12):
 
 ============ ======== ======== ========
 Clock        SS       TT       FF
 ============ ======== ======== ========
-``clk``      292.9 ps 218.1 ps 176.4 ps
-``rr_clk``   302.0 ps 221.0 ps 173.3 ps
+``clk``      301.1 ps 223.9 ps 180.7 ps
+``rr_clk``   323.1 ps 236.9 ps 185.8 ps
 ============ ======== ======== ========
 
-The partition's port registers lie within 25.5 ps of that mean at SS
-(sign-off limit 45.45 ps, run stop-11), and the top's ``clk`` port registers
-within 27.9 ps of the top's (run top-14).
+The partition's port registers lie within 21.1 ps of that
+mean at SS (sign-off limit 45.45 ps, run stop-12), and the top's ``clk`` port
+registers were not measured on top-15, since its clock check did not finish
+(27.9 ps on top-14).
 
 
 Port budgets
@@ -171,7 +175,7 @@ with 20 fF, and ``slice*_ready``, ``rr_out_*`` and ``scan_out`` with 10 fF.
      - ``clk``
      - ``shift_clk``\ D
      - 455 ps and 0 ps. In shift, where the partitions stand as timing
-       views, the minimum is -40 ps (``shift_lead_bound``).
+       views, the minimum is -50 ps (``shift_lead_bound``).
    * - ``rr_in_*``, ``rr_out_*``
      - ``rr_clk``
      - ``shift_clk3``
@@ -181,7 +185,7 @@ with 20 fF, and ``slice*_ready``, ``rr_out_*`` and ``scan_out`` with 10 fF.
      - held low
      - ``shift_clk``\ k for bits 8k to 8k+7
      - 2 ns and 0 ps. Where the partitions stand as timing views, the
-       minimum is -40 ps, as for the credits.
+       minimum is -50 ps, as for the credits.
    * - ``scan_out``
      - low
      - ``shift_clk``\ k for bits 8k to 8k+7
@@ -197,13 +201,15 @@ with 20 fF, and ``slice*_ready``, ``rr_out_*`` and ``scan_out`` with 10 fF.
      - Not timed (section Test).
 
 The D2D budget is larger than the slices' because the D2D controller is
-farther away. The -40 ps minimum exists because the partitions' registers
+farther away. The -50 ps minimum exists because the partitions' registers
 lead their top group in shift by up to the bound, and the reference then
 counts the top's registers alone. Against the whole phase, as the chip sees
 it, the minimum is 0 ps.
 
-The worst port paths in sign-off on top-14 (partitions as timing views,
-extracted at SS and FF) are these.
+The worst port paths in sign-off's timing reports of top-15 (partitions as
+timing views, extracted at SS and FF) are these. The whole run did not
+finish, so its slack check gave no verdict, and the output hold in shift
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -213,29 +219,30 @@ extracted at SS and FF) are these.
      - Path
      - Slack
    * - Output setup, func, SS
-     - ``u_egress.u_direction1.g_d2d[2].word[97]`` to ``d2d1_data[737]``
-     - +131.6 ps
+     - ``u_stop0/slice1_ready`` to ``slice1_ready``
+     - +136.3 ps
    * - Output hold, func, FF
-     - ``u_egress.u_direction1.g_d2d[0].word[178]`` to ``d2d1_data[178]``
-     - +65.4 ps
+     - ``u_egress.u_direction1.g_d2d[2].word[159]`` to ``d2d1_data[799]``
+     - +56.0 ps
    * - Hold, func, FF
-     - ``slice0_valid`` into ``u_stop0``
-     - +6.0 ps
+     - ``slice1_data[168]`` into ``u_stop0``
+     - +46.5 ps
    * - Hold, shift, FF
-     - ``d2d0_credit[1]`` to its port register
-     - +7.1 ps
+     - ``d2d1_credit[0]`` to its port register
+     - +12.3 ps
    * - Output hold, shift, FF
-     - ``u_stop1/slice1_ready`` to ``slice3_ready``
-     - +7.0 ps
+     - ``u_rr_node.out_data[7]`` to ``rr_out_data[7]``
+     - -11.0 ps
    * - Output setup, shift, SS
-     - ``u_rr_node.out_data[8]`` to ``rr_out_data[8]``
-     - +290.3 ps
+     - ``u_rr_node.out_data[5]`` to ``rr_out_data[5]``
+     - +320.0 ps
 
 The registers that drive the D2D outputs are held beside their pins at the
-east edge, so the D2D output paths no longer depend on the placement. In
-flat timing of top-14 the worst D2D output has +59.8 ps of setup at SS
-(``d2d1_data[1151]``, func), against +17.5 ps before the registers were held
-(run top-11).
+east edge, so the D2D output paths do not depend on the placement. In flat
+timing of top-15 no D2D output is among the 20 worst ``clk`` setup ends at
+SS (func), which reach +14.3 ps. Before the registers were held the worst
+D2D output had +17.5 ps (run top-11). The same short paths make the D2D
+outputs the worst hold ends at FF (section Open items).
 
 
 Resets
@@ -320,7 +327,7 @@ bist         0             0           1            ``clk``, ``rr_clk``
 Scan
 ~~~~
 
-A scan test runs as follows. The netlist simulation of run top-14 used this
+A scan test runs as follows. The netlist simulation of run top-15 used this
 sequence.
 
 #. With every clock low, raise ``test_mode``, then ``scan_en``.
@@ -332,7 +339,7 @@ sequence.
    5 ns. The chains of phase k take ``scan_in[8k+7:8k]`` and show
    ``scan_out[8k+7:8k]`` against that phase. The simulation set the inputs
    and read the outputs 625 ps ahead of the ``test_clk`` edge of the phase.
-   A load of the longest chain takes 2,163 phase pulses, about 10.8 us.
+   A load of the longest chain takes 2,164 phase pulses, about 10.8 us.
 #. Stop ``test_clk`` low after a whole number of rounds of four pulses, and
    lower ``scan_en``. The generator keeps its count while ``test_mode`` is
    high, so the next shift starts on phase 0 again.
@@ -344,17 +351,17 @@ sequence.
 
 Scan outputs are low whenever ``scan_en`` is low, and scan inputs must be
 held low outside shift. ASAP7's scan flop has only an inverted output, so a
-chain of odd length inverts. In the simulation of run top-14, 4,210 captured
+chain of odd length inverts. In the simulation of run top-15, 2,560 captured
 bits were unknown, every one in a flop that loads macro read data, because
 scan does not set the macros' contents. Patterns must mask such bits.
 
-There are 32 chains with 65,511 scan flops. Chain 8k+j enters at
+There are 32 chains with 65,522 scan flops. Chain 8k+j enters at
 ``scan_in[8k+j]``, runs through the flops of top group k and then chain j of
 ``u_stop``\ k, and leaves at ``scan_out[8k+j]``. No chain changes phase.
 Chain 7 of each partition passes one lockup latch, which adds no shift
-cycle. The top's segments come from its stitching report of run top-14 and
-the partition's from that of run stop-11, and the scan simulation of run
-top-14 flushed every chain at these lengths.
+cycle. The top's segments come from its stitching report of run top-15 and
+the partition's from that of run stop-12, and the scan simulation of run
+top-15 flushed every chain at these lengths.
 
 .. list-table::
    :header-rows: 1
@@ -368,26 +375,26 @@ top-14 flushed every chain at these lengths.
    * - 0
      - ``scan_in/out[7:0]``
      - 342 x 3, 341 x 5
-     - 1,821, but 1,822 for j = 3 and 7
-     - 2,163 2,163 2,163 2,163 2,162 2,162 2,162 2,163
+     - 1,821, but 1,822 for odd j
+     - 2,163 2,164 2,163 2,163 2,162 2,163 2,162 2,163
    * - 1
      - ``scan_in/out[15:8]``
      - 342 x 3, 341 x 5
      - as phase 0
-     - 2,163 2,163 2,163 2,163 2,162 2,162 2,162 2,163
+     - 2,163 2,164 2,163 2,163 2,162 2,163 2,162 2,163
    * - 2
      - ``scan_in/out[23:16]``
-     - 116 x 6, 115 x 2
+     - 116 x 7, 115 x 1
      - as phase 0
-     - 1,937 1,937 1,937 1,938 1,937 1,937 1,936 1,937
+     - 1,937 1,938 1,937 1,938 1,937 1,938 1,937 1,937
    * - 3
      - ``scan_in/out[31:24]``
-     - 106 x 3, 105 x 5
+     - 106 x 5, 105 x 3
      - as phase 0
-     - 1,927 1,927 1,927 1,927 1,926 1,926 1,926 1,927
+     - 1,927 1,928 1,927 1,928 1,927 1,927 1,926 1,927
 
-The phases hold 17,301, 17,301, 15,496 and 15,413 scan flops, +5.6% to -5.9%
-off the quarter (run top-14).
+The phases hold 17,303, 17,303, 15,499 and 15,417 scan flops, +5.6% to -5.9%
+off the quarter (run top-15).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -422,7 +429,7 @@ Register                      Beat 0         Content
 ============================= ============== ==================================
 
 ``mbist_en`` low returns the macros to the function with undefined contents.
-BIST passed on the final netlists of run top-14 from three start states, and
+BIST passed on the final netlists of run top-15 from three start states, and
 faults planted in ``u_stop2`` and in ``u_overflow1.g_macro[2]`` were
 reported.
 
@@ -436,7 +443,7 @@ the chip must deliver the nominal supply there. The levels share it as 1.8%
 for the top (bumps to the cells and the partitions' M6 supply pins) and 0.6%
 for the partition (its pins to its cells), and their drops add. Sign-off
 analyses power and drop at the typical corner, and its percentages are of
-0.70 V (11.1 mV reads 1.59%).
+0.70 V (3.08 mV reads 0.44%).
 
 .. list-table::
    :header-rows: 1
@@ -450,49 +457,49 @@ analyses power and drop at the typical corner, and its percentages are of
      - Run
    * - ``rri_stop``, functional
      - 69.4 mW
-     - 0.41%, 0.37%
-     - 40 macros at 1.0 mW (40.2 mW)
+     - 0.44%, 0.44%
+     - 40 macros at 1.0 mW (40.3 mW)
      - 0.6%
-     - stop-11
+     - stop-12
    * - ``rri_stop``, shift
-     - 8.56 mW
-     - 0.074%, 0.066%
-     - 40 macros at 0.05 mW (2.01 mW)
+     - 8.67 mW
+     - 0.080%, 0.081%
+     - 40 macros at 0.05 mW (2.02 mW)
      - 0.6%
-     - stop-11
+     - stop-12
    * - ``rri_top``, functional
-     - 325.1 mW
-     - 1.59%, 1.54%
-     - 4 partitions at 69.39 mW and 10 macros at 1.0 mW (287.5 mW)
+     - not recorded (check passed)
+     - not measured
+     - 4 partitions at 69.44 mW and 10 macros at 1.0 mW
      - 1.8%
-     - top-14
+     - top-15
    * - ``rri_top``, shift
-     - 48.84 mW
-     - 0.43%, 0.40%
-     - 4 partitions at 8.556 mW and 10 macros at 0.05 mW
+     - 49.90 mW
+     - 0.47%, 0.45%
+     - 4 partitions at 8.673 mW and 10 macros at 0.05 mW
      - 1.8%
-     - top-14
+     - top-15
 
 The functional workload has every lane injecting under full traffic, and the
 shift workload shifts pseudo-random data through every chain. The top's own
-cells draw 37.5 mW of the functional figure. The top's functional drop and
-the partition's add to 2.00% against 2.4%. Capture and BIST power were not
-measured.
+cells draw 39.0 mW in the power check's instance table of top-15, which
+with the partitions and macros makes about 326.8 mW (a sum, not the check's
+own figure, which the unfinished run did not record). The top's functional
+drop was not measured on top-15 (1.59% on top-14, which with the partition's
+share stays under 2.4%). Capture and BIST power were not measured.
 
-On top-14 the worst functional drop is at the partitions' supply pins
-(``u_stop0`` for VDD, ``u_stop3`` for VSS), where sign-off feeds each
-partition's whole current. Every row of the top now starts and ends on an M5
-strap pair, so no cell draws its current along the cell rails to a distant
-via. In the partition the worst point of each rail is a row end beside a
-macro halo (section Open items).
+Every row of the top
+starts and ends on an M5 strap pair, so no cell draws its current along the
+cell rails to a distant via. In the partition the worst point of each rail is
+a row end beside a macro halo (section Open items).
 
 We assume package bumps on one array at 50 um with the rails alternating, so
 each rail's bumps form a checkerboard 70.7 um apart. The grid stage of run
-top-14 placed 19 columns by 5 rows, at x = 31.68 to 931.68 um and y = 33.82
+top-15 placed 19 columns by 5 rows, at x = 31.68 to 931.68 um and y = 33.82
 to 233.82 um, 48 of them VDD (where row plus column is even) and 47 VSS. We
 assume a 16 um pad at each site, which lies over three M9 straps of its net
-and connects them. At 1.25 times 325.1 mW and 0.70 V a VDD bump carries
-12.1 mA on average (estimate).
+and connects them. At 1.25 times about 326.8 mW and 0.70 V a VDD bump
+carries about 12.2 mA on average (estimate).
 
 The chip's bumps must reach the M9 straps, which the abstract gives as the
 supply pins. They run north to south, 1.6 um wide, in VDD and VSS pairs
@@ -511,14 +518,13 @@ estimates:
 
 - Every arc through a macro in sign-off, in flat timing and in the Liberty
   views at SS, TT and FF. Every corner reads the one typical view, and the
-  constraints derate its delays by 10% instead of 5%. The partition's
-  constraints also grow its setup and hold checks by 10%, and the top's do
-  not.
+  constraints derate its delays by 10% instead of 5%. At both levels they
+  also grow its setup and hold checks by 10%.
 - All power and drop figures above. The macros count 1.0 mW each in
   functional mode and 0.05 mW in shift, without the clock-pin energy of their
-  Liberty (about 6 mW at 1.1 GHz). They make up about 170.8 mW of the
-  block's 325.1 mW (4 x 40.2 mW in the partitions and 10.0 mW at the top,
-  run top-14).
+  Liberty (about 6 mW at 1.1 GHz). In the partition they make up
+  40.3 mW of 69.4 mW (run stop-12). In the whole block they make up
+  about 170 mW of about 326.8 mW (run top-15, a sum, as above).
 - The bump current derived from them.
 
 
@@ -528,7 +534,7 @@ Hand-off views
 ``make handoff`` gathers the views of each level in ``build/handoff/rri_top/``
 and ``build/handoff/rri_stop/``, and writes ``build/handoff/manifest.txt``
 with the file, its sha256 and its source. The top's views come from the
-layout of run top-14 and the partition's from run stop-11. Every layout view
+layout of run top-15 and the partition's from run stop-12. Every layout view
 comes from the final stage, which follows the hold ECO and adds the filler
 cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
 
@@ -594,58 +600,81 @@ cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
        OpenSTA-based timer. The layout mode's and the views' constraints are
        not handed off.
 
-The partition's sign-off (run stop-11) judged a stream of the same final
-DEF written with time stamps (sha256 ``76d223c0...``), which the top's
-sign-off of top-14 also read. A stream from a clean checkout (``99ef916c...``)
-differs from it in the time-stamp records alone.
+The partition's sign-off (run stop-12) reads its stream ``abd47e06...``,
+and the top's sign-off configuration reads the same file. The top's stream
+of run top-15 is ``1e245e0b...``.
 
 
 Open items
 ----------
 
-The block is not signed off. These items are open.
+The top is not signed off. These items are open.
 
 - DRC at the top is open on a tool row. The deck draws the macros' LEF pins
   only for the top's own ten macros, so the partition's via pads on the
-  supply rails of its 160 macros read as 96 nm M4 and break M4.W.3. There
-  were 2,784 markers, every one inside a partition macro's outline (run
-  top-14). The partition's own DRC, which draws its macros, passes (run
-  stop-11). The deck draws a sample of each die's windows, 485 of 2,425 at
-  the top and 69 of 345 in the partition, and the other windows were not
-  checked.
-- The partition's constraints hold budgets for the top that the layout does
-  not keep (record "Budgets against the layout", top-13 with stop-11). The
-  top's part of a slice input takes up to 106.6 ps and of ``slice*_ready``
-  99.6 ps against 70 ps. The hold side of ``u_stop3``'s ring, register-ring
-  and BIST outputs misses by up to 40.8 ps. The scan output budget misses by
-  757.6 ps, since it leaves nothing for the top's wire. The partition's own
-  driving cell and 10 fF load are kinder than the top's. The partition's
-  sign-off is therefore optimistic at those ports. Flat timing times every
-  one of them and passes.
-- The partition's worst drop (0.41% functional, 0.074% shift, run stop-11)
+  supply rails of its 160 macros read as 96 nm M4 and break M4.W.3.
+  There were 2,848 markers in the 485 of 2,425 windows that the deck drew
+  (run top-15), every one inside a partition macro's outline. The partition's own DRC, which draws its macros, passes (run
+  stop-12). In the partition the deck draws 69 of 345 windows,
+  and the other windows were not checked.
+- Hold at FF in shift at the ``rr_out`` ports misses in sign-off's timing
+  of top-15: -11.0 ps from ``u_rr_node.out_data[7]`` to ``rr_out_data[7]``,
+  and 9 of the 17 ports under zero. The node's registers sit on the
+  ``rr_clk`` root of group 3, which reaches ``shift_clk3`` through eight
+  BUFx4, and the ports count from the group's mean on its ``clk`` root,
+  whose phase lines sign-off's extraction times slower at FF than the
+  flow's. The layout gate read +4.4 ps and flat timing +4.5 ps. Buffers
+  ahead of the ports in the ECO stage would mend it. They are not made.
+- The top's whole sign-off of top-15 did not finish. Its electrical, clock,
+  IR drop, parasitics, corner, routing, SDC audit, levels and goals checks
+  gave no verdict on this layout.
+- The partition's slice inputs hold from 60 ps before the partition's mean
+  (``slice_hold_lead``), which covers the hold side of those inputs. The
+  other budgets that the partition's constraints hold for the top were
+  measured on top-13 with stop-11 (record "Budgets against the layout") and
+  not measured again. There the top's part of a slice input took up to
+  106.6 ps and of ``slice*_ready`` 99.6 ps against 70 ps. The hold side of
+  ``u_stop3``'s ring, register-ring and BIST outputs missed by up to
+  40.8 ps. The scan output budget missed by 757.6 ps, since it leaves
+  nothing for the top's wire. The partition's own driving cell and 10 fF
+  load are kinder than the top's. The partition's sign-off is therefore
+  optimistic at those ports. Flat timing times every one of them and passes
+  (run top-15).
+- The partition's worst drop (0.44% functional, 0.081% shift, run stop-12)
   is at row ends, where two SRAM clock leaves share a rail stub of about
-  1.6 um before the first via. A strap pair at each such row edge would take
-  the functional figure to about 0.29% (an estimate on an edited copy). The
-  fix needs a new partition layout and is not made.
-- The tree stage's estimate of the partitions' lead in shift is not precise.
-  On routed layouts the lead read up to 47 ps more than the estimate (trial
-  top-13l), since it depends on how the router lays the wide phase lines.
-  Flat clock checks hold the routed lead to the constraints' 40 ps bound,
-  and partition 1 stands at 38.0 ps on top-14, 2 ps under it.
+  1.6 um before the first via. On an edited copy of stop-11 a strap pair at
+  each such row edge took the functional figure from 0.41% to about 0.29%
+  (estimate). The fix needs a new partition layout and is not made.
+- The tree stage's estimate of the partitions' lead in shift is not precise,
+  since the lead depends on how the router lays the wide phase lines. On
+  top-15 the tree stage estimated 23.9, 12.6, 5.8 and 5.0 ps, and flat clock
+  checks read 44.0, 31.0, -6.5 and 29.1 ps on the routed layout, against the
+  constraints' bound of 50 ps. Partition 0 stands 6.0 ps under it. On trial
+  top-15b a bound of 40 ps was missed at 40.3 and 42.6 ps, and on trial
+  top-13l the routed lead read up to 47 ps more than the estimate.
+- Flat hold is met with little margin (run top-15, ``build/flat/`` reports
+  ``timing_func_FF.rpt`` and ``timing_shift_FF.rpt``). At FF in func the
+  worst end is ``d2d1_data[772]`` at +1.1 ps, and ``d2d1_valid[1]`` reads
+  +1.3 ps. There a D2D register held beside its pin, clocked about 70 ps
+  ahead of the block's mean at FF, drives the port through an inverter and
+  the port buffer. At FF in shift the worst end is ``u_stop1``'s settings
+  request into the first stage of its synchronizer at +0.9 ps, and the same
+  path reads +1.0 to +1.3 ps in the other partitions.
 - Sign-off's extraction times the phase lines slower at FF than the flow's.
   In top-13 this left a hold miss of 36.8 ps at FF, in shift, into the first
-  stage of the settings handshake's request synchronizer. On top-14 the hold
-  ECO places eight ``BUFx2`` ahead of that stage, and sign-off reads no shift
-  hold path under +7.0 ps at FF. Other paths that cross between a phase line
-  and a delay chain are checked by sign-off alone. The ECO otherwise repairs
-  only the ends that miss its 4 ps margin, with buffers, and placed 75 cells
-  on top-14.
-- The global route leaves one edge over its reserve on top-14, with free
-  tracks, which the detailed router cleared.
+  stage of the settings handshake's request synchronizer. The top's hold ECO
+  places eight ``BUFx2`` ahead of that stage. On top-15 sign-off's timing
+  reports read -11.0 ps at FF in shift at ``rr_out_data[7]``, from the
+  register-ring node on the ``rr_clk`` root of group 3 (next item). Other paths that cross between a phase line and a delay
+  chain are checked by sign-off alone. The ECO otherwise repairs only the
+  ends that miss its 4 ps margin, with buffers, and placed 32 cells on
+  top-15.
+- The global route of top-15 leaves one edge over its reserve (usage 21
+  against 20, near x = 752 um), which the detailed router cleared.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry into the partitions. Flat timing in
-  shift does, with hold of +5.4 ps or more at FF over the whole block (run
-  top-14).
+  shift does, with hold of +4.5 ps or more at every scan input at FF (run
+  top-15).
 - In the layout mode the first stages of the two reset synchronizers stay
   unconstrained, since their D is the asynchronous reset input, and outside
   shift so does the shift-clock generator, since ``test_clk`` does not run.
