@@ -16,8 +16,9 @@ release-1.0) is the earlier release. Flat figures time the top with the four
 partition netlists and their parasitics. Sign-off figures time the top
 against the partition's timing views. The partition is signed off (SIGNOFF
 PASS, run stop-12). The top is not signed off: its whole sign-off of
-top-15 did not finish, and its timing reports read a hold miss at FF in
-shift at the ``rr_out`` ports (section Open items).
+top-15 did not finish, and its slack and electrical checks fail on a hold
+miss at FF in shift at the ``rr_out`` ports and on the slew at one repeater
+of a shift phase line (section Open items).
 
 
 Pins
@@ -207,9 +208,8 @@ counts the top's registers alone. Against the whole phase, as the chip sees
 it, the minimum is 0 ps.
 
 The worst port paths in sign-off's timing reports of top-15 (partitions as
-timing views, extracted at SS and FF) are these. The whole run did not
-finish, so its slack check gave no verdict, and the output hold in shift
-fails.
+timing views, extracted at SS and FF) are these. Its slack check fails on
+the output hold in shift.
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +625,14 @@ The top is not signed off. These items are open.
   whose phase lines sign-off's extraction times slower at FF than the
   flow's. The layout gate read +4.4 ps and flat timing +4.5 ps. Buffers
   ahead of the ports in the ECO stage would mend it. They are not made.
-- The top's whole sign-off of top-15 did not finish. Its electrical, clock,
-  IR drop, parasitics, corner, routing, SDC audit, levels and goals checks
-  gave no verdict on this layout.
+- Clock slew on the shift phase line of top group 3 misses in sign-off's
+  extraction of top-15: 0.365 ns at SS, against 0.32 ns, at the input of its
+  first repeater, ``u_clock_mux_group3_shift_1``, in every mode. The flow's
+  reports did not flag it. A repeater nearer the phase gate would mend it.
+  It is not placed.
+- The top's whole sign-off of top-15 did not finish. Its clock, IR drop,
+  routing, SDC audit, levels and goals checks gave no verdict on this
+  layout.
 - The partition's slice inputs hold from 60 ps before the partition's mean
   (``slice_hold_lead``), which covers the hold side of those inputs. The
   other budgets that the partition's constraints hold for the top were

@@ -76,4 +76,4 @@ stop-12b,rri_stop,"before ca398b0, trial",placement,-64.7,-15476.3,-21.1,,,9385,
 stop-12c,rri_stop,"before ca398b0, trial",detailed route,-8.5,-14.3,11.7,0,0,9886,,stop-12-top-15,"slice-input hold lead of 70 ps: delay cells took setup below zero"
 top-15b,rri_top,"before 99cde79, trial",detailed route,12.0,0,4.6,1,0,5957.0,,stop-12-top-15,"flat hold -1.6 ps at FF in shift at each partition's acknowledge synchronizer; lead 40.3 and 42.6 ps against 40; whole runs stopped"
 stop-12,rri_stop,99cde79,sign-off,4.5,0,11.5,0,0,9971.6,69.5,stop-12-top-15,"RTL mends and restored checks; output buffers at their pins; slice-input hold lead 60 ps; two buffers at the acknowledge synchronizer; SIGNOFF PASS, 28 passed (69.44 mW, 0.44%)"
-top-15,rri_top,99cde79,sign-off (unfinished),25.1,0,-11.0,1,0,5987.4,,stop-12-top-15,"RTL mends and restored checks; shift lead bound 50 ps; own checks and flat timing pass; whole sign-off unfinished: 16 checks pass, DRC tool row open (2,848), timing reports read -11.0 ps hold at FF in shift at rr_out ports; shift variant 49.90 mW, 0.47%"
+top-15,rri_top,99cde79,sign-off (unfinished),25.1,0,-11.0,1,0,5987.4,,stop-12-top-15,"RTL mends and restored checks; shift lead bound 50 ps; own checks and flat timing pass; whole sign-off unfinished: 18 checks pass, DRC tool row open (2,848), slack fails (output hold -11.0 ps at FF in shift at rr_out ports), electrical fails (0.365 ns slew at a shift phase-line repeater); shift variant 49.90 mW, 0.47%"

@@ -156,15 +156,17 @@ its report, failed on the missing report and was run again.
 =========================== ====================== ======================
 check                       top-14 (release-1.0)   top-15 (unfinished)
 =========================== ====================== ======================
-lock to crossings, 16       pass                   pass
+18 other checks             pass                   pass
 mutants, all / control      26 of 30, 19 of 20     26 of 30, 19 of 20
 drc (M4.W.3 markers)        open, 2,784            open, 2,848
-setup, SS                   +34.3 ps               +25.1 ps (reports)
-hold, FF, func              +6.0 ps                +3.2 ps (reports)
-hold, FF, shift             +7.0 ps                -11.0 ps (reports)
+slack                       72 of 72               71 of 72, fail
+setup, SS                   +34.3 ps               +25.1 ps
+hold, FF, func              +6.0 ps                +3.2 ps
+hold, FF, shift             +7.0 ps                -11.0 ps (output hold)
+electrical                  25 of 25               13 of 25, fail (slew)
 power, functional           325.1 mW               pass, not recorded
 IR drop VDD / VSS           1.59% / 1.54%          not measured
-electrical, clocks, sdc     pass                   not finished
+clocks, sdc and audits      pass                   not finished
 verdict                     OPEN, 28 passed        none
 =========================== ====================== ======================
 
@@ -177,8 +179,13 @@ Lines from its log and timing reports::
         fail rule/M4.W.3: 2848 of 'M4 vertical width may not be an even
         integer multiple of its minimum width' [open: tool: ...]
         note: the deck ran on 485 of the die's 2425 windows
-    Endpoint: rr_out_data[7] (output port clocked by shift_clk3)
-                                       -0.0110   slack (VIOLATED)
+    FAIL  electrical   13 of 25 items passed
+        fail slew/func/SS: 1 pins over; worst u_clock_mux_group3_shift_1/A
+        0.3649 ns (at most 0.32)
+    FAIL  slack        71 of 72 items passed
+        fail output_hold/shift/FF: -0.010962 ns (at least 0),
+        u_rr_node.out_data[7]$_DFF_P_/QN to rr_out_data[7]; 9 of 2625
+        endpoints miss, by 0.04763 ns in all
 
 The 3,616 M4.W.3 shapes that the windows' result files hold (the windows
 overlap, and the report counts 2,848) all lie inside the partitions' 160
@@ -196,16 +203,22 @@ see it. Two BUFx2 ahead of each port in the ECO stage would give about
 23 ps at FF against over 300 ps of setup in shift; they were not made,
 since that needs a new top layout and a whole run.
 
+The slew miss: the shift phase line of top group 3 reaches the input of its
+first repeater, ``u_clock_mux_group3_shift_1``, with 0.365 ns at SS (0.32
+allowed), the same pin in every mode and corner (12 items). The flow's
+electrical reports did not flag it. A repeater nearer the phase gate would
+mend it, with a new top layout.
+
 Not checked or not met
 ----------------------
 
-- The top is not signed off: its whole run did not finish, its timing
-  reports read the hold miss above, and the DRC tool row stands
+- The top is not signed off: its whole run did not finish, its slack and
+  electrical checks fail on the two misses above, and the DRC tool row
+  stands
   (``signoff/pending``, whose text was brought to these counts after the
   run had started).
-- The top's functional power figure and IR drop, its electrical, clock and
-  SDC checks, parasitics, corners, routing, levels and goals were not judged
-  on top-15.
+- The top's functional power figure and IR drop, its clock and SDC checks,
+  routing, levels and goals were not judged on top-15.
 - ``runs/signoff.csv`` holds the figures that the partition's runs and the
   top's shift variant recorded here; its ``rri_top-func`` rows are still
   those of run release-1.0, since the top's whole run recorded nothing.

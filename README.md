@@ -18,10 +18,10 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 (record "rri_stop 12 and rri_top 15"). The partition `rri_stop` is signed off
 (SIGNOFF PASS), and its shift variant passes power and IR drop. The top's whole
 sign-off on its layout (run top-15) did not finish:
-sixteen of its checks passed and DRC stays open on the tool row, but its
-timing reports show a hold miss of 11.0 ps at FF in shift at the `rr_out`
-ports, so its slack check fails (Open items), and its remaining checks did
-not run to the end.
+eighteen of its checks passed and DRC stays open on the tool row, but its
+slack check fails on a hold miss of 11.0 ps at FF in shift at the `rr_out`
+ports and its electrical check on the slew at one repeater of a shift phase
+line (Open items), and its remaining checks did not run to the end.
 The top meets every flat timing and flat clock target in its own checks, and
 every own script passes. Every figure below is from those runs unless its row
 names another. Release 1.0 (commit f915156, section Release 1.0) came before
@@ -44,8 +44,8 @@ view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +4.5 ps; rri_top sign-off not reported, +25.1 ps in its timing reports, layout gate +26.4 ps; flat +8.3 ps (func, capture, bist), +146.9 ps (shift) | stop-12, top-15 |
-| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +11.5 ps at FF; rri_top sign-off not reported, +3.2 ps (func) and -11.0 ps (shift, at `rr_out_data[7]`) in its timing reports at FF, layout gate +4.4 ps at FF; flat +1.1 ps at FF (func), +23.7 ps (SS) and +0.9 ps (FF) in shift | stop-12, top-15 |
+| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +4.5 ps; rri_top sign-off +25.1 ps, layout gate +26.4 ps; flat +8.3 ps (func, capture, bist), +146.9 ps (shift) | stop-12, top-15 |
+| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +11.5 ps at FF; rri_top sign-off +3.2 ps (func) and -11.0 ps (shift, at `rr_out_data[7]`, a miss) at FF, layout gate +4.4 ps at FF; flat +1.1 ps at FF (func), +23.7 ps (SS) and +0.9 ps (FF) in shift | stop-12, top-15 |
 | clock insertion from `clk` | 650 ps | 632.8 ps flat | top-15 |
 | clock insertion from `test_clk` | 765 ps | 708.4 ps flat | top-15 |
 | skew, flat | 120 ps | 81.0 ps; top flops 22.0 ps ahead of the partitions' register mean (limit 30 ps) | top-15 |
@@ -89,10 +89,11 @@ its log and reports then read:
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass; mutants 26 of 30 and 19 of 20 in control |
-| grid, placement, macros, lvs, power, crossings | pass |
+| grid, placement, macros, lvs, power, crossings, parasitics, corners | pass |
 | drc | open: M4.W.3, 2,848 markers in 485 of 2,425 windows, every one inside the partitions' register-file macros, a tool row (Open items) |
-| slack | not reported; its timing reports read setup +25.1 ps (SS), hold +3.2 ps at FF in func and -11.0 ps at FF in shift, from `u_rr_node.out_data[7]` to `rr_out_data[7]`, with 9 `rr_out` ports under zero, so it fails |
-| electrical, clocks, ir, parasitics, corners, routing, sdc, constrained, exceptions, levels, goals | not finished |
+| slack (71 of 72) | fail: output_hold/shift/FF -11.0 ps, `u_rr_node.out_data[7]` to `rr_out_data[7]`, 9 of 2,625 endpoints; its timing reports read setup +25.1 ps (SS) and hold +3.2 ps at FF in func |
+| electrical (13 of 25) | fail: slew at `u_clock_mux_group3_shift_1/A`, 0.365 ns at SS against 0.32, in every mode and corner |
+| clocks, ir, routing, sdc, constrained, exceptions, levels, goals | not finished |
 
 The shift variant on the same layout (`-D variant=shift --only power,ir
 --record`) passes power and IR drop: 49.90 mW with the partitions at their own shift
@@ -130,10 +131,15 @@ Listed with their figures in `signoff/pending`, except where noted.
   so neither saw it. Two BUFx2 ahead of each `rr_out` port in the ECO stage
   would cover it (about 23 ps at FF, with over 300 ps of setup in shift);
   not made, since it needs a new top layout and a whole sign-off.
-- The top's whole sign-off of top-15 did not finish: electrical, clocks, IR
-  drop, parasitics, corners, routing, the SDC audits, levels and goals were
-  not judged on this layout, and its functional power figure and drop were
-  not recorded. Not in `signoff/pending`.
+- rri_top clock slew on a shift phase line: sign-off's extraction of top-15
+  reads 0.365 ns at SS (0.32 allowed) at the input of
+  `u_clock_mux_group3_shift_1`, the first repeater on the phase line of top
+  group 3, in every mode. The flow's reports did not flag it. A repeater
+  nearer the phase gate would mend it; not made.
+- The top's whole sign-off of top-15 did not finish: clocks, IR drop,
+  routing, the SDC audits, levels and goals were not judged on this layout,
+  and its functional power figure and drop were not recorded. Not in
+  `signoff/pending`.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
