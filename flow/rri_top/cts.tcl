@@ -558,11 +558,14 @@ set phase_gates [lmap name [lsort -dictionary [dict keys $phase_gates]] { dict g
 # repeaters a sharper edge than the ICGx1 that synthesis chose.
 set phase_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach gate $phase_gates { $gate swapMaster $phase_gate_master }
-# The lines are wide and carry a repeater every 320 um (lines.tcl). Spaced
+# The lines are wide and carry a repeater every 250 um (lines.tcl). Spaced
 # 250 um, they reached 673.0 ps of test_clk insertion (trial top-11e), against
-# 671.0 ps at 320 um (trial top-11f).
+# 671.0 ps at 320 um (trial top-11f). At 320 um the router took one leg of
+# group 3's line round a 50 um detour (371 um of wire for 320), and sign-off
+# read 0.365 ns of slew at SS at the next repeater, where the cells allow
+# 0.32 ns (run top-15); the other 320 um legs routed at 320 to 333 um.
 create_line_rule
-set repeater_pitch [dbu 320.0]
+set repeater_pitch [dbu 250.0]
 set shift_ends {}
 set shift_lines {}
 foreach gate $phase_gates phase {0 1 2 3} {

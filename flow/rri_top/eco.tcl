@@ -92,6 +92,33 @@ for {set count 0} {$count < 8} {incr count} {
     insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -load_pins $sync_input \
         -location [list [um $sync_x] [um $sync_y]] -buffer_name sync_hold
 }
+# In shift the ring outputs launch from the rr_clk root of group 3, which
+# reaches shift_clk3 through its line's delay buffers, and their output delay
+# counts from the clk root of group 3 over its own line. Sign-off timed that
+# line about 40 ps slower at the fast corner than the flow, and read -11.0 ps
+# of output hold at rr_out_data[7], with nine of the 17 ring outputs under
+# zero, where this stage read more than 4 ps (run top-15). Two BUFx2 (about
+# 11.5 ps each at FF) go ahead of each ring output's port buffer. Setup there
+# had 320 ps to spare at SS in shift and 5.2 ns in the other modes.
+set ring_out_drivers {}
+foreach bterm [$block getBTerms] {
+    if {![string match rr_out* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend ring_out_drivers $iterm }
+    }
+}
+if {[llength $ring_out_drivers] != 17} { error "ring outputs: [llength $ring_out_drivers] port drivers found, 17 expected" }
+foreach driver $ring_out_drivers {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { error "ring output driver [$inst getName] ([[$inst getMaster] getName]) is no buffer" }
+    lassign [$input getAvgXY] ok input_x input_y
+    for {set count 0} {$count < 2} {incr count} {
+        insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -load_pins [get_pins "[$inst getName]/A"] \
+            -location [list [um $input_x] [um $input_y]] -buffer_name ring_out_hold
+    }
+}
+puts "ring outputs: [expr {2 * [llength $ring_out_drivers]}] hold buffers ahead of [llength $ring_out_drivers] port buffers"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
