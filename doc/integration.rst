@@ -9,16 +9,15 @@ from west to east, and the egress column at the east end. ``LANES`` is fixed
 at synthesis, and every width below is for ``LANES`` = 4. The protocols and
 the register map are in the interface specification.
 
-These notes describe commit 99cde79, with the partition's layout of run
-stop-12 and the top's of run top-15. Both levels were built again for RTL
-mends and restored checks. Release 1.0 (commit f915156, release run
-release-1.0) is the earlier release. Flat figures time the top with the four
-partition netlists and their parasitics. Sign-off figures time the top
-against the partition's timing views. The partition is signed off (SIGNOFF
-PASS, run stop-12). The top is not signed off: its whole sign-off of
-top-15 did not finish, and its slack and electrical checks fail on a hold
-miss at FF in shift at the ``rr_out`` ports and on the slew at one repeater
-of a shift phase line (section Open items).
+These notes describe commit 3db1bad, with the partition's layout of run
+stop-12 (commit 99cde79) and the top's of run top-16. Both levels were
+built again for RTL mends and restored checks. Release 1.0 (commit f915156,
+release run release-1.0) is the earlier release. Flat figures time the top
+with the four partition netlists and their parasitics. Sign-off figures time
+the top against the partition's timing views. The partition is signed off
+(SIGNOFF PASS, run stop-12). The top is not signed off: its whole sign-off
+of top-16 ends on SIGNOFF OPEN, with 28 checks passed and DRC open on a row
+that the sign-off command cannot judge at the top (section Open items).
 
 
 Pins
@@ -82,38 +81,38 @@ basis. ``rr_clk`` is asynchronous to ``clk`` and needs no phase relation.
      - Period
      - Modes
      - Roots inside the block
-     - Insertion at SS, run top-15
+     - Insertion at SS, run top-16
    * - ``clk``
      - 909 ps
      - func, capture, bist
      - A clock mux beside each partition's ``clk`` pin and one for each of
        the top's four phase groups, fed from the north-centre pin along the
        north strip.
-     - 632.8 ps flat to the latest flop or SRAM pin (limit 650 ps). Skew
-       81.0 ps (limit 120 ps). The top's registers stand 22.0 ps ahead of
+     - 639.2 ps flat to the latest flop or SRAM pin (limit 650 ps). Skew
+       88.0 ps (limit 120 ps). The top's registers stand 20.1 ps ahead of
        the partitions' register mean (limit 30 ps).
    * - ``rr_clk``
      - 10 ns
      - func, capture, bist
      - A mux beside each partition's ``rr_clk`` pin and the ``rr_clk`` root
        of top group 3.
-     - The top's ``rr_clk`` registers at a mean of 620.5 ps at SS
-       (sign-off's reference, partitions as timing views); their spread was
-       not recorded, since the whole run did not finish. In func the
+     - The top's ``rr_clk`` port registers at a mean of 631.7 ps at SS, all
+       within 1.7 ps of it (sign-off's clock check, partitions as timing
+       views). In func the
        partitions' ``rr_clk`` registers are not measured flat.
    * - ``test_clk``
      - 1.25 ns
      - shift
      - The shift-clock generator in the west strip. Four ICGx4 phase gates
-       drive 0.16 um phase lines on M6 and M7, with a repeater every 320 um,
+       drive 0.16 um phase lines on M6 and M7, with a repeater every 250 um,
        to the muxes.
-     - 708.4 ps flat through the generator (limit 765 ps).
+     - 714.4 ps flat through the generator (limit 765 ps).
    * - ``shift_clk0`` to ``shift_clk3``
      - 5 ns
      - shift
      - Phase k clocks both clock pins of ``u_stop``\ k and top group k.
      - In the ``test_clk`` figure. The partitions lead their top groups by
-       44.0, 31.0, -6.5 and 29.1 ps flat (bound 50 ps).
+       40.1, 26.1, 0.8 and 19.8 ps flat (bound 50 ps).
 
 Top group 0 is the egress of direction 0 and group 1 the egress of direction
 1. Group 2 holds the overflow queue of direction 0, the closing pipe, the
@@ -126,9 +125,9 @@ reference from the sign-off command's SDC helper (``at_mean_arrival``), which
 sets a reference pin at each corner. Where the partitions stand as timing
 views, only the top's own registers count. The neighbour's share of a port
 path therefore ends, for an input, or starts, for an output, at the clock
-edge as it reaches the block's average register. On run top-15 the top's
-``clk`` registers had a mean late arrival of 582.7 ps at SS and the
-partitions' 604.6 ps, and the four partitions' means lay within 14.1 ps of
+edge as it reaches the block's average register. On run top-16 the top's
+``clk`` registers had a mean late arrival of 582.4 ps at SS and the
+partitions' 602.5 ps, and the four partitions' means lay within 24.9 ps of
 each other (flat clock checks). The shift phases count from the
 ``test_clk`` edge at the port.
 
@@ -143,9 +142,9 @@ Clock        SS       TT       FF
 ============ ======== ======== ========
 
 The partition's port registers lie within 21.1 ps of that
-mean at SS (sign-off limit 45.45 ps, run stop-12), and the top's ``clk`` port
-registers were not measured on top-15, since its clock check did not finish
-(27.9 ps on top-14).
+mean at SS (sign-off limit 45.45 ps, run stop-12), and the top's 2,576
+``clk`` port registers within 19.3 ps of their mean of 539.1 ps (run
+top-16).
 
 
 Port budgets
@@ -207,9 +206,8 @@ lead their top group in shift by up to the bound, and the reference then
 counts the top's registers alone. Against the whole phase, as the chip sees
 it, the minimum is 0 ps.
 
-The worst port paths in sign-off's timing reports of top-15 (partitions as
-timing views, extracted at SS and FF) are these. Its slack check fails on
-the output hold in shift.
+The worst port paths in sign-off's timing reports of top-16 (partitions as
+timing views, extracted at SS and FF) are these.
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +218,28 @@ the output hold in shift.
      - Slack
    * - Output setup, func, SS
      - ``u_stop0/slice1_ready`` to ``slice1_ready``
-     - +136.3 ps
+     - +132.2 ps
    * - Output hold, func, FF
-     - ``u_egress.u_direction1.g_d2d[2].word[159]`` to ``d2d1_data[799]``
-     - +56.0 ps
+     - ``u_egress.u_direction0.g_d2d[1].word[157]`` to ``d2d0_data[477]``
+     - +57.6 ps
    * - Hold, func, FF
-     - ``slice1_data[168]`` into ``u_stop0``
-     - +46.5 ps
+     - ``slice0_data[220]`` into ``u_stop0``
+     - +31.6 ps
    * - Hold, shift, FF
-     - ``d2d1_credit[0]`` to its port register
-     - +12.3 ps
+     - ``d2d1_credit[1]`` to its port register
+     - +10.2 ps
    * - Output hold, shift, FF
-     - ``u_rr_node.out_data[7]`` to ``rr_out_data[7]``
-     - -11.0 ps
+     - ``u_stop0/slice0_ready`` to ``slice0_ready``; the ring outputs
+       from +51.2 ps (``rr_out_data[2]``)
+     - +20.8 ps
    * - Output setup, shift, SS
-     - ``u_rr_node.out_data[5]`` to ``rr_out_data[5]``
-     - +320.0 ps
+     - ``u_rr_node.out_data[1]`` to ``rr_out_data[1]``
+     - +233.6 ps
 
 The registers that drive the D2D outputs are held beside their pins at the
 east edge, so the D2D output paths do not depend on the placement. In flat
-timing of top-15 no D2D output is among the 20 worst ``clk`` setup ends at
-SS (func), which reach +14.3 ps. Before the registers were held the worst
+timing of top-16 no D2D output is among the 20 worst ``clk`` setup ends at
+SS (func), which reach +12.2 ps. Before the registers were held the worst
 D2D output had +17.5 ps (run top-11). The same short paths make the D2D
 outputs the worst hold ends at FF (section Open items).
 
@@ -327,7 +326,7 @@ bist         0             0           1            ``clk``, ``rr_clk``
 Scan
 ~~~~
 
-A scan test runs as follows. The netlist simulation of run top-15 used this
+A scan test runs as follows. The netlist simulation of run top-16 used this
 sequence.
 
 #. With every clock low, raise ``test_mode``, then ``scan_en``.
@@ -351,7 +350,7 @@ sequence.
 
 Scan outputs are low whenever ``scan_en`` is low, and scan inputs must be
 held low outside shift. ASAP7's scan flop has only an inverted output, so a
-chain of odd length inverts. In the simulation of run top-15, 2,560 captured
+chain of odd length inverts. In the simulation of run top-16, 2,560 captured
 bits were unknown, every one in a flop that loads macro read data, because
 scan does not set the macros' contents. Patterns must mask such bits.
 
@@ -359,9 +358,9 @@ There are 32 chains with 65,522 scan flops. Chain 8k+j enters at
 ``scan_in[8k+j]``, runs through the flops of top group k and then chain j of
 ``u_stop``\ k, and leaves at ``scan_out[8k+j]``. No chain changes phase.
 Chain 7 of each partition passes one lockup latch, which adds no shift
-cycle. The top's segments come from its stitching report of run top-15 and
+cycle. The top's segments come from its stitching report of run top-16 and
 the partition's from that of run stop-12, and the scan simulation of run
-top-15 flushed every chain at these lengths.
+top-16 flushed every chain at these lengths.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +393,7 @@ top-15 flushed every chain at these lengths.
      - 1,927 1,928 1,927 1,928 1,927 1,927 1,926 1,927
 
 The phases hold 17,303, 17,303, 15,499 and 15,417 scan flops, +5.6% to -5.9%
-off the quarter (run top-15).
+off the quarter (run top-16).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -429,7 +428,7 @@ Register                      Beat 0         Content
 ============================= ============== ==================================
 
 ``mbist_en`` low returns the macros to the function with undefined contents.
-BIST passed on the final netlists of run top-15 from three start states, and
+BIST passed on the final netlists of run top-16 from three start states, and
 faults planted in ``u_stop2`` and in ``u_overflow1.g_macro[2]`` were
 reported.
 
@@ -468,25 +467,24 @@ analyses power and drop at the typical corner, and its percentages are of
      - 0.6%
      - stop-12
    * - ``rri_top``, functional
-     - not recorded (check passed)
-     - not measured
+     - 326.4 mW
+     - 1.59%, 1.54%
      - 4 partitions at 69.44 mW and 10 macros at 1.0 mW
      - 1.8%
-     - top-15
+     - top-16
    * - ``rri_top``, shift
-     - 49.90 mW
+     - 49.69 mW
      - 0.47%, 0.45%
      - 4 partitions at 8.673 mW and 10 macros at 0.05 mW
      - 1.8%
-     - top-15
+     - top-16
 
 The functional workload has every lane injecting under full traffic, and the
 shift workload shifts pseudo-random data through every chain. The top's own
-cells draw 39.0 mW in the power check's instance table of top-15, which
-with the partitions and macros makes about 326.8 mW (a sum, not the check's
-own figure, which the unfinished run did not record). The top's functional
-drop was not measured on top-15 (1.59% on top-14, which with the partition's
-share stays under 2.4%). Capture and BIST power were not measured.
+cells draw 38.6 mW in the power check's instance table of top-16, and the
+partitions and macros the rest of the 326.4 mW. The worst drop at the top
+is 11.1 mV (VDD) at ``u_stop0``; with the partition's own share it stays
+under 2.1%. Capture and BIST power were not measured.
 
 Every row of the top
 starts and ends on an M5 strap pair, so no cell draws its current along the
@@ -494,12 +492,12 @@ cell rails to a distant via. In the partition the worst point of each rail is
 a row end beside a macro halo (section Open items).
 
 We assume package bumps on one array at 50 um with the rails alternating, so
-each rail's bumps form a checkerboard 70.7 um apart. The grid stage of run
-top-15 placed 19 columns by 5 rows, at x = 31.68 to 931.68 um and y = 33.82
-to 233.82 um, 48 of them VDD (where row plus column is even) and 47 VSS. We
+each rail's bumps form a checkerboard 70.7 um apart. The grid stage of runs
+top-15 and top-16 (one stage output) placed 19 columns by 5 rows, at
+x = 31.68 to 931.68 um and y = 33.82 to 233.82 um, 48 of them VDD (where row plus column is even) and 47 VSS. We
 assume a 16 um pad at each site, which lies over three M9 straps of its net
-and connects them. At 1.25 times about 326.8 mW and 0.70 V a VDD bump
-carries about 12.2 mA on average (estimate).
+and connects them. At 1.25 times 326.4 mW and 0.70 V a VDD bump carries
+about 12.1 mA on average (estimate).
 
 The chip's bumps must reach the M9 straps, which the abstract gives as the
 supply pins. They run north to south, 1.6 um wide, in VDD and VSS pairs
@@ -524,7 +522,7 @@ estimates:
   functional mode and 0.05 mW in shift, without the clock-pin energy of their
   Liberty (about 6 mW at 1.1 GHz). In the partition they make up
   40.3 mW of 69.4 mW (run stop-12). In the whole block they make up
-  about 170 mW of about 326.8 mW (run top-15, a sum, as above).
+  about 170 mW of 326.4 mW (run top-16).
 - The bump current derived from them.
 
 
@@ -534,7 +532,7 @@ Hand-off views
 ``make handoff`` gathers the views of each level in ``build/handoff/rri_top/``
 and ``build/handoff/rri_stop/``, and writes ``build/handoff/manifest.txt``
 with the file, its sha256 and its source. The top's views come from the
-layout of run top-15 and the partition's from run stop-12. Every layout view
+layout of run top-16 and the partition's from run stop-12. Every layout view
 comes from the final stage, which follows the hold ECO and adds the filler
 cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
 
@@ -602,7 +600,7 @@ cells. LEVEL below stands for ``rri_top`` or ``rri_stop``.
 
 The partition's sign-off (run stop-12) reads its stream ``abd47e06...``,
 and the top's sign-off configuration reads the same file. The top's stream
-of run top-15 is ``1e245e0b...``.
+of run top-16 is ``f529526f...``.
 
 
 Open items
@@ -613,26 +611,10 @@ The top is not signed off. These items are open.
 - DRC at the top is open on a tool row. The deck draws the macros' LEF pins
   only for the top's own ten macros, so the partition's via pads on the
   supply rails of its 160 macros read as 96 nm M4 and break M4.W.3.
-  There were 2,848 markers in the 485 of 2,425 windows that the deck drew
-  (run top-15), every one inside a partition macro's outline. The partition's own DRC, which draws its macros, passes (run
-  stop-12). In the partition the deck draws 69 of 345 windows,
+  There were 2,890 markers in the 485 of 2,425 windows that the deck drew
+  (run top-16), every one inside a partition macro's outline. The
+  partition's own DRC, which draws its macros, passes (run stop-12). In the partition the deck draws 69 of 345 windows,
   and the other windows were not checked.
-- Hold at FF in shift at the ``rr_out`` ports misses in sign-off's timing
-  of top-15: -11.0 ps from ``u_rr_node.out_data[7]`` to ``rr_out_data[7]``,
-  and 9 of the 17 ports under zero. The node's registers sit on the
-  ``rr_clk`` root of group 3, which reaches ``shift_clk3`` through eight
-  BUFx4, and the ports count from the group's mean on its ``clk`` root,
-  whose phase lines sign-off's extraction times slower at FF than the
-  flow's. The layout gate read +4.4 ps and flat timing +4.5 ps. Buffers
-  ahead of the ports in the ECO stage would mend it. They are not made.
-- Clock slew on the shift phase line of top group 3 misses in sign-off's
-  extraction of top-15: 0.365 ns at SS, against 0.32 ns, at the input of its
-  first repeater, ``u_clock_mux_group3_shift_1``, in every mode. The flow's
-  reports did not flag it. A repeater nearer the phase gate would mend it.
-  It is not placed.
-- The top's whole sign-off of top-15 did not finish. Its clock, IR drop,
-  routing, SDC audit, levels and goals checks gave no verdict on this
-  layout.
 - The partition's slice inputs hold from 60 ps before the partition's mean
   (``slice_hold_lead``), which covers the hold side of those inputs. The
   other budgets that the partition's constraints hold for the top were
@@ -644,7 +626,7 @@ The top is not signed off. These items are open.
   nothing for the top's wire. The partition's own driving cell and 10 fF
   load are kinder than the top's. The partition's sign-off is therefore
   optimistic at those ports. Flat timing times every one of them and passes
-  (run top-15).
+  (run top-16).
 - The partition's worst drop (0.44% functional, 0.081% shift, run stop-12)
   is at row ends, where two SRAM clock leaves share a rail stub of about
   1.6 um before the first via. On an edited copy of stop-11 a strap pair at
@@ -652,34 +634,40 @@ The top is not signed off. These items are open.
   (estimate). The fix needs a new partition layout and is not made.
 - The tree stage's estimate of the partitions' lead in shift is not precise,
   since the lead depends on how the router lays the wide phase lines. On
-  top-15 the tree stage estimated 23.9, 12.6, 5.8 and 5.0 ps, and flat clock
-  checks read 44.0, 31.0, -6.5 and 29.1 ps on the routed layout, against the
-  constraints' bound of 50 ps. Partition 0 stands 6.0 ps under it. On trial
+  top-16 the tree stage estimated 7.2, 19.6, 5.5 and 2.8 ps, and flat clock
+  checks read 40.1, 26.1, 0.8 and 19.8 ps on the routed layout, against the
+  constraints' bound of 50 ps. Partition 0 stands 9.9 ps under it. On trial
   top-15b a bound of 40 ps was missed at 40.3 and 42.6 ps, and on trial
   top-13l the routed lead read up to 47 ps more than the estimate.
-- Flat hold is met with little margin (run top-15, ``build/flat/`` reports
-  ``timing_func_FF.rpt`` and ``timing_shift_FF.rpt``). At FF in func the
-  worst end is ``d2d1_data[772]`` at +1.1 ps, and ``d2d1_valid[1]`` reads
-  +1.3 ps. There a D2D register held beside its pin, clocked about 70 ps
-  ahead of the block's mean at FF, drives the port through an inverter and
-  the port buffer. At FF in shift the worst end is ``u_stop1``'s settings
-  request into the first stage of its synchronizer at +0.9 ps, and the same
-  path reads +1.0 to +1.3 ps in the other partitions.
+- The wide phase lines' slew depends on how the router lays them. On
+  top-15 a 320 um leg of group 3's line routed as 371 um and read 0.365 ns
+  at SS in sign-off, against 0.32 ns. With a repeater every 250 um the same
+  first leg routes as 301.6 um and reads 0.257 ns (run top-16). By the
+  square of the length, a leg of about 335 um would reach the limit
+  (estimate). The flow's reports do not time these lines as sign-off does.
+- Hold is met with little margin (run top-16; flat timing's
+  ``build/flat/`` reports ``timing_func_FF.rpt`` and
+  ``timing_shift_FF.rpt``). At FF in func the worst end in sign-off
+  (+3.0 ps) and in flat timing (+4.8 ps) is ``u_overflow1``'s write word
+  into the data input of its macro 2, whose hold check the constraints
+  derate by 10%. At FF in shift flat timing's worst end is ``u_stop0``'s
+  settings request into the first stage of its synchronizer at +1.0 ps, and
+  the same path reads +1.1 to +1.2 ps in the other partitions.
 - Sign-off's extraction times the phase lines slower at FF than the flow's.
   In top-13 this left a hold miss of 36.8 ps at FF, in shift, into the first
   stage of the settings handshake's request synchronizer. The top's hold ECO
-  places eight ``BUFx2`` ahead of that stage. On top-15 sign-off's timing
-  reports read -11.0 ps at FF in shift at ``rr_out_data[7]``, from the
-  register-ring node on the ``rr_clk`` root of group 3 (next item). Other paths that cross between a phase line and a delay
-  chain are checked by sign-off alone. The ECO otherwise repairs only the
-  ends that miss its 4 ps margin, with buffers, and placed 32 cells on
-  top-15.
-- The global route of top-15 leaves one edge over its reserve (usage 21
-  against 20, near x = 752 um), which the detailed router cleared.
+  places eight ``BUFx2`` ahead of that stage. On top-15 sign-off read
+  -11.0 ps at FF in shift at ``rr_out_data[7]``, from the register-ring node
+  on the ``rr_clk`` root of group 3, so the ECO also places two ``BUFx2``
+  ahead of each ring output's port buffer (+51.2 ps or more on top-16).
+  Other paths that cross between a phase line and a delay chain are checked
+  by sign-off alone. The ECO otherwise repairs only the ends that miss its
+  4 ps margin, with buffers, and placed 21 cells on top-16.
+- The global route of top-16 leaves one edge over its reserve, by one
+  track, with free tracks, which the detailed router cleared.
 - The partition's timing views hold the scan inputs low, so sign-off at the
   top does not time the chains' entry into the partitions. Flat timing in
-  shift does, with hold of +4.5 ps or more at every scan input at FF (run
-  top-15).
+  shift does, and passes at SS and FF (run top-16).
 - In the layout mode the first stages of the two reset synchronizers stay
   unconstrained, since their D is the asynchronous reset input, and outside
   shift so does the shift-clock generator, since ``test_clk`` does not run.

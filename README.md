@@ -10,22 +10,21 @@ of the ring, the shift-clock generator and BIST control. The block targets
 ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, with hold also at FF, and has
 full scan on four staggered 200 MHz shift phases and memory BIST.
 
-![rri_top routed, run top-15](runs/pictures/top-15-final.png)
+![rri_top routed, run top-16](runs/pictures/top-16-final.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-(`LANES` = 4), as runs stop-12 (partition) and top-15 (top) of commit
-99cde79, which carry the RTL mends of commit 912f621 and the restored checks
-(record "rri_stop 12 and rri_top 15"). The partition `rri_stop` is signed off
-(SIGNOFF PASS), and its shift variant passes power and IR drop. The top's whole
-sign-off on its layout (run top-15) did not finish:
-eighteen of its checks passed and DRC stays open on the tool row, but its
-slack check fails on a hold miss of 11.0 ps at FF in shift at the `rr_out`
-ports and its electrical check on the slew at one repeater of a shift phase
-line (Open items), and its remaining checks did not run to the end.
-The top meets every flat timing and flat clock target in its own checks, and
-every own script passes. Every figure below is from those runs unless its row
-names another. Release 1.0 (commit f915156, section Release 1.0) came before
-them and holds the layouts of runs stop-11 and top-14.
+The design is **not signed off**: the top stays open on one sign-off item,
+a DRC row that the sign-off command cannot judge at the top (section Open
+items). Both levels are routed to GDS at full size (`LANES` = 4): the
+partition as run stop-12 (commit 99cde79) and the top as run top-16 (commit
+3db1bad), which carry the RTL mends of commit 912f621 and the restored
+checks. The partition `rri_stop` is signed off (SIGNOFF PASS), and its
+shift variant passes power and IR drop. The top's whole sign-off on top-16
+ends on SIGNOFF OPEN with 28 checks passed and DRC open on that tool row
+alone, and its shift variant passes power and IR drop. Every own script
+passes on these layouts. Every figure below is
+from those runs unless its row names another. Release 1.0 (commit f915156,
+section Release 1.0) came before them and holds the layouts of runs stop-11
+and top-14.
 
 RTL freeze: the RTL is frozen at commit 44e79d5. Later RTL changes need a
 reason from a report, a review or a failing test. Those of commit 912f621
@@ -34,7 +33,7 @@ each answer a failing case of the bench (runs `mbist`, `overflow_drain` and
 
 ## Targets and measured results
 
-Figures are from runs stop-12 and top-15 (commit 99cde79): the sign-off runs,
+Figures are from runs stop-12 (commit 99cde79) and top-16 (commit 3db1bad): the sign-off runs,
 the layout gates and the own scripts on those layouts. The run column names
 the layout that a figure measures, or the check that made it; each layout run
 has its record in `runs/` (table in `runs/index.rst`). "Flat" figures time the
@@ -44,26 +43,26 @@ view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +4.5 ps; rri_top sign-off +25.1 ps, layout gate +26.4 ps; flat +8.3 ps (func, capture, bist), +146.9 ps (shift) | stop-12, top-15 |
-| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +11.5 ps at FF; rri_top sign-off +3.2 ps (func) and -11.0 ps (shift, at `rr_out_data[7]`, a miss) at FF, layout gate +4.4 ps at FF; flat +1.1 ps at FF (func), +23.7 ps (SS) and +0.9 ps (FF) in shift | stop-12, top-15 |
-| clock insertion from `clk` | 650 ps | 632.8 ps flat | top-15 |
-| clock insertion from `test_clk` | 765 ps | 708.4 ps flat | top-15 |
-| skew, flat | 120 ps | 81.0 ps; top flops 22.0 ps ahead of the partitions' register mean (limit 30 ps) | top-15 |
-| partitions' lead in shift | the constraints' bound, 50 ps | 44.0, 31.0, -6.5 and 29.1 ps flat | top-15 |
-| hold buffers | under 7% of cell area | 6.22% (rri_stop), 2.73% (rri_top) | stop-12, top-15 |
-| SLVT cells | at most 32% | 0% at both levels | stop-12, top-15 |
-| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,303 / 17,303 / 15,499 / 15,417 of 65,522 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-15 (`make check-scan`) |
-| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, no clock root high at the 6 mode changes; 2,560 captured bits from macro read data masked | top-15 (`make gatesim-scan`) |
-| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-15 (`make gatesim-mbist`) |
+| setup, SS, every mode | 909 ps, 27 ps uncertainty | rri_stop sign-off +4.5 ps; rri_top sign-off +25.7 ps, layout gate +25.3 ps; flat +7.2 ps (func, capture, bist), +110.5 ps (shift) | stop-12, top-16 |
+| hold, SS and FF, every mode | 8 ps uncertainty | rri_stop sign-off +11.5 ps at FF; rri_top sign-off +3.0 ps at FF (every mode), layout gate +4.8 ps at FF; flat +4.8 ps at FF (func), +23.6 ps (SS) and +1.0 ps (FF) in shift | stop-12, top-16 |
+| clock insertion from `clk` | 650 ps | 639.2 ps flat | top-16 |
+| clock insertion from `test_clk` | 765 ps | 714.4 ps flat | top-16 |
+| skew, flat | 120 ps | 88.0 ps; top flops 20.1 ps ahead of the partitions' register mean (limit 30 ps) | top-16 |
+| partitions' lead in shift | the constraints' bound, 50 ps | 40.1, 26.1, 0.8 and 19.8 ps flat | top-16 |
+| hold buffers | under 7% of cell area | 6.22% (rri_stop), 2.65% (rri_top) | stop-12, top-16 |
+| SLVT cells | at most 32% | 0% at both levels | stop-12, top-16 |
+| scan phases | a quarter each within 10%, phase changes only through lockup latches | 17,303 / 17,303 / 15,499 / 15,417 of 65,522 (+5.6% to -5.9%), no phase change in any of the 32 chains | top-16 (`make check-scan`) |
+| scan shift simulation | every chain, across a capture | 32 chains of 1,926 to 2,164 flops flushed, second pattern intact, no clock root high at the 6 mode changes; 2,560 captured bits from macro read data masked | top-16 (`make gatesim-scan`) |
+| memory BIST on the final netlists | passes, fails on a planted fault | passes from three start states; planted faults in `u_stop2` and `u_overflow1.g_macro[2]` reported | top-16 (`make gatesim-mbist`) |
 | static IR drop, partition share | 0.6% | 0.44% at 69.4 mW (functional), 0.08% at 8.67 mW (shift) | stop-12 |
-| static IR drop, top share | 1.8% | not measured on top-15 for the functional workload (the whole run did not reach it); 0.47% and 0.45% at 49.9 mW (shift variant) | top-15 |
-| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 1 global-route edge over its reserve (with free tracks) before detailed routing, 0 router faults | stop-12, top-15 |
-| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-12, top-15 |
+| static IR drop, top share | 1.8% | 1.59% (VDD) and 1.54% (VSS) at 326.4 mW (functional); 0.47% and 0.45% at 49.7 mW (shift variant) | top-16 |
+| routing | no overflow, no router faults | rri_stop 0 and 0; rri_top 1 global-route edge over its reserve (with free tracks) before detailed routing, 0 router faults | stop-12, top-16 |
+| equivalence | final netlist equals the RTL | both levels proved (scan held off) | stop-12, top-16 |
 | throughput | 1,900 x `LANES` replies per kcycle (7,600 at 4) | 7,935 | bench run test=workload |
 | overflow drain | N + 32 cycles | 96 replies in 111 cycles | bench run test=overflow_drain |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | rri_stop 27 of 30 and 19 of 20; rri_top 26 of 30 and 19 of 20 | function checks, `make ci` |
-| cells | about 325,000 as placed (72,000 a partition, 36,000 the top) | 4 x 67,726 (rri_stop) + 43,465 (rri_top) = 314,369 by the cell check, nothing padded and no function cut | stop-12, top-15 |
+| cells | about 325,000 as placed (72,000 a partition, 36,000 the top) | 4 x 67,726 (rri_stop) + 43,423 (rri_top) = 314,327 by the cell check, nothing padded and no function cut | stop-12, top-16 |
 | SRAM macros | 170 | 170 (40 per partition, 10 in the top) | synthesis |
 | partition outline | 1.5:1 at 62%, at most 32,400 um2 | 146.88 x 220.32 um (1.500, 32,361 um2); 62.5% of the core from the synthesized netlist with scan twins and macros, 69.5% density after taps, tree, repair and hold buffers | stop-12 |
 | top outline, channels | about 4:1, at most 12 um, at most 232,100 um2 | 963.36 x 240.84 um (4.0:1, 232,016 um2), 5.18 um | top-06 |
@@ -80,24 +79,28 @@ release themselves.
 
 ## Sign-off
 
-The top's whole run (run top-15, commit ecbbeb1, signoff 1.6d) ran `make
-signoff-rri_top-func SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` on the layout of
-commit 99cde79 (the later commits change the bench, a make rule and
-documents, not the layouts). It was stopped unfinished 1 h 47 min in, and
-its log and reports then read:
+The top's whole run (run top-16, signoff 1.6d) ran `signoff run
+signoff/rri_top.toml -j 10 --record`, the command of `make
+signoff-rri_top-func`, on the layout of commit 3db1bad with the
+`signoff/pending` of commit 7e6132f, in 3 h 37 min. It ends on
+
+    SIGNOFF OPEN rri_top-func (not signed off): 28 passed; open: drc; not
+    applicable: frozen, antenna, rebuilt, faults, record
 
 | check | result |
 |---|---|
 | lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants | pass; mutants 26 of 30 and 19 of 20 in control |
-| grid, placement, macros, lvs, power, crossings, parasitics, corners | pass |
-| drc | open: M4.W.3, 2,848 markers in 485 of 2,425 windows, every one inside the partitions' register-file macros, a tool row (Open items) |
-| slack (71 of 72) | fail: output_hold/shift/FF -11.0 ps, `u_rr_node.out_data[7]` to `rr_out_data[7]`, 9 of 2,625 endpoints; its timing reports read setup +25.1 ps (SS) and hold +3.2 ps at FF in func |
-| electrical (13 of 25) | fail: slew at `u_clock_mux_group3_shift_1/A`, 0.365 ns at SS against 0.32, in every mode and corner |
-| clocks, ir, routing, sdc, constrained, exceptions, levels, goals | not finished |
+| placement, macros, grid, routing, lvs, crossings, parasitics, corners | pass |
+| slack (72 of 72) | pass: setup +25.7 ps at SS (`slice3_data[312]` into `u_stop1`), hold +3.0 ps at FF (`u_overflow1`'s write word into its macro 2); output hold at FF in shift +20.8 ps, the `rr_out` ports from +51.2 ps |
+| electrical (25 of 25) | pass: worst slew 0.257 ns at SS at `u_clock_mux_group3_shift_1/A` (0.32 allowed) |
+| power, ir | pass: 326.4 mW, drop 1.59% (VDD) and 1.54% (VSS) against 1.8% |
+| clocks, sdc, constrained, exceptions | pass; `clk` port registers within 19.3 ps of their mean at SS (limit 45.45 ps) |
+| levels, goals | pass: the partition's report says PASS; 7,935 replies per kcycle, 232,016 um2 of die |
+| drc | open: M4.W.3, 2,890 markers in 485 of 2,425 windows, every one inside the partitions' register-file macros, a tool row (Open items) |
 
 The shift variant on the same layout (`-D variant=shift --only power,ir
---record`) passes power and IR drop: 49.90 mW with the partitions at their own shift
-run's 8.673 mW, 0.47% (VDD) and 0.45% (VSS).
+--record`) passes power and IR drop: 49.69 mW with the partitions at their
+own shift run's 8.673 mW, 0.47% (VDD) and 0.45% (VSS).
 
 The partition's whole run (run stop-12, commit 99cde79) ends on
 
@@ -108,45 +111,29 @@ with setup +4.5 ps (SS), hold +11.5 ps (FF), 69.44 mW, a drop of 0.44% and
 the locked outline goals (32,361 um2 against 32,400 um2); mutants 27 of 30
 and 19 of 20 in control, coverage 100% of lines and branches. Its shift
 variant passes power and IR drop (8.67 mW, 0.080% and 0.081%). It judged the
-bench of commit 99cde79; the CI dry run of commit 2e2840c ran the
-partition's function checks on the later bench (lock, design, bench, coverage and mutants passed).
+bench of commit 99cde79. The later bench, unchanged since commit ecbbeb1,
+passed the partition's function checks in a run of their own from commit
+507f01a (`--only bench,coverage,mutants,gatesim`: mutants 27 of 30 and 19
+of 20) and in the CI dry run of commit 3db1bad.
 
-The top is not signed off: its sign-off reads a hold miss in shift at the
-`rr_out` ports that the flow's extraction and flat timing did not see, its
-whole run did not finish, and the DRC tool row stands. The record "rri_stop 12 and rri_top 15: RTL mends and the
-restored checks" holds the runs, the trials that led to them and the before
-and after figures.
+The top is not signed off only for the DRC tool row. The records "rri_stop
+12 and rri_top 15: RTL mends and the restored checks" and "rri_top 16:
+ring-output hold and phase-line slew" hold the runs, the trials that led to
+them and the before and after figures.
 
 ## Open items
 
 Listed with their figures in `signoff/pending`, except where noted.
 
-- rri_top hold at FF in shift at the `rr_out` ports: sign-off's timing of
-  top-15 reads -11.0 ps from `u_rr_node.out_data[7]` to `rr_out_data[7]`,
-  and 9 of the 17 `rr_out` ports under zero. The node's registers sit on the
-  `rr_clk` root of group 3, which reaches `shift_clk3` through eight BUFx4,
-  while the ports count from the group's mean on its `clk` root, over phase
-  lines that sign-off's extraction times slower at FF than the flow's. The
-  layout gate read +4.4 ps and flat timing +4.5 ps at the top's registers,
-  so neither saw it. Two BUFx2 ahead of each `rr_out` port in the ECO stage
-  would cover it (about 23 ps at FF, with over 300 ps of setup in shift);
-  not made, since it needs a new top layout and a whole sign-off.
-- rri_top clock slew on a shift phase line: sign-off's extraction of top-15
-  reads 0.365 ns at SS (0.32 allowed) at the input of
-  `u_clock_mux_group3_shift_1`, the first repeater on the phase line of top
-  group 3, in every mode. The flow's reports did not flag it. A repeater
-  nearer the phase gate would mend it; not made.
-- The top's whole sign-off of top-15 did not finish: clocks, IR drop,
-  routing, the SDC audits, levels and goals were not judged on this layout,
-  and its functional power figure and drop were not recorded. Not in
-  `signoff/pending`.
 - rri_top DRC: the deck at the top draws the LEF pins of the register-file
   macros that the top instantiates, but not of the 160 inside the partitions,
   which stay empty cells of the partition's GDS. The partition's via pads on
   those macros' supply rails then read as 96 nm M4 and break M4.W.3
-  (2,848 markers in run top-15, every one inside a partition macro's outline). The partition's own DRC, which draws them, passes (run
-  stop-12) and is the stand-in. This is a tool row, tried again with
-  sign-off 1.6d in run top-15. The deck draws a sample of each die's windows:
+  (2,890 markers in run top-16; the 3,692 marker shapes of its windows'
+  result files, which overlap, all lie inside the partitions' 160 macro
+  outlines and none at the top's ten). The partition's own DRC, which draws
+  them, passes (run stop-12) and is the stand-in. This is a tool row, tried
+  again with sign-off 1.6d in run top-16. The deck draws a sample of each die's windows:
   485 of 2,425 at the top and 69 of 345 in the partition. The other windows
   were not checked.
 - The partition's slice inputs now hold from 60 ps before its mean clock
@@ -159,7 +146,7 @@ Listed with their figures in `signoff/pending`, except where noted.
   budget missed by 757.6 ps as it leaves nothing for the top's wire, and the
   driving cell and the 10 fF load are kinder than the top's. The partition's
   own sign-off is therefore not conservative at those ports; flat timing
-  covers every one of them and passes (run top-15). Not in
+  covers every one of them and passes (run top-16). Not in
   `signoff/pending`, since no check fails.
 - The partition's worst supply drop (0.44% functional, 0.08% shift, run
   stop-12) is at rail ends, where two SRAM clock leaves share a rail stub
@@ -167,20 +154,29 @@ Listed with their figures in `signoff/pending`, except where noted.
   copy of stop-11 from 0.41% to about 0.29% (an estimate). The fix needs a
   new partition layout and is not made.
 - The tree stage's estimate of the partitions' lead in shift is not precise:
-  on top-15 it estimated 23.9, 12.6, 5.8 and 5.0 ps where flat clock checks
-  read 44.0, 31.0, -6.5 and 29.1 ps, since the lead depends on how the router
+  on top-16 it estimated 7.2, 19.6, 5.5 and 2.8 ps where flat clock checks
+  read 40.1, 26.1, 0.8 and 19.8 ps, since the lead depends on how the router
   lays the wide phase lines. The constraints' bound is 50 ps, partition 0
-  stands 6.0 ps under it, and a layout that misses it fails the flat clock
+  stands 9.9 ps under it, and a layout that misses it fails the flat clock
   checks (trial top-15b missed the former 40 ps bound at 40.3 and 42.6 ps).
   Sign-off's extraction also times those lines slower at FF than the flow's;
-  the top's ECO puts eight buffers ahead of the request synchronizer for
-  that, and other paths that cross between a phase line and a delay chain
-  are checked by sign-off alone.
-- Flat hold is met with little margin on top-15: +1.1 ps at FF in func, at
-  `d2d1_data[772]`, and +0.9 ps at FF in shift, from `u_stop1`'s settings
-  request into the first stage of its synchronizer (+1.0 to +1.3 ps in the
-  other partitions). Not in `signoff/pending`, since no check fails.
-- The global route leaves one edge over its reserve on top-15, with free
+  the top's ECO puts eight buffers ahead of the request synchronizer and two
+  ahead of each ring output for that (run top-15 missed output hold there
+  by 11.0 ps), and other paths that cross between a phase line and a delay
+  chain are checked by sign-off alone.
+- The wide phase lines' slew is set by how the router lays them: on top-15
+  one 320 um leg routed as 371 um reached 0.365 ns at SS against 0.32 in
+  sign-off. With a repeater every 250 um the same first leg of group 3
+  again routes long (301.6 um) and reads 0.257 ns (run top-16); by the
+  square of the length a leg of about 335 um would reach the limit (an
+  estimate). The flow's own reports do not time those lines as sign-off
+  does. Not in `signoff/pending`, since no check fails.
+- Hold is met with little margin on top-16: sign-off +3.0 ps and flat
+  timing +4.8 ps at FF, both from `u_overflow1`'s write word into its macro
+  2, and flat +1.0 ps at FF in shift, from `u_stop0`'s settings request into
+  the first stage of its synchronizer (+1.1 to +1.2 ps in the other
+  partitions). Not in `signoff/pending`, since no check fails.
+- The global route leaves one edge over its reserve on top-16, with free
   tracks, which the detailed router cleared. The route stage reports it and
   goes on. Taking the supply stacks off the overflow macros cleared such
   edges but cost 3.2% of IR drop (run top-13).
