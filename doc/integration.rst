@@ -404,10 +404,10 @@ slice traffic), the chip raises ``mbist_en``. It is a quasi-static input with
 its own synchronizers. A slice transfer can still complete at the first
 six rising ``clk`` edges after it rises, and such replies are delivered
 before the engines that would overwrite them start. ``ready`` stays low from
-then on, and can rise again from the fifth rising edge after ``mbist_en``
-falls. Every engine is done no later than 4,096 ``clk`` cycles after the rise,
-or 1,400 cycles after the last reply taken after the rise has left on a D2D
-port, whichever is later.
+then on, and rises again at the fifth rising edge after ``mbist_en`` falls.
+Every engine is done no later than 4,096 ``clk`` cycles after the rise, or
+1,400 cycles after the last reply taken after the rise has left on a D2D port,
+whichever is later.
 
 The result is read over the register ring. A read frame is three beats on
 consecutive ``rr_clk`` cycles, and beats 1 and 2 come back at ``rr_out``

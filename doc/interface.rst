@@ -332,6 +332,10 @@ Egress.
 While ``mbist_en`` is low, ``ready`` rises no later than 32 ``rr_clk`` cycles
 after the later of the ``rst_n`` rise and 8 ``rr_clk`` cycles after the
 ``rr_rst_n`` rise.
+After ``mbist_en`` falls, ``ready`` rises at the fifth rising ``clk`` edge,
+so that a transfer can complete from the sixth, unless a reset and the
+settings round after it, full banks or the takeover of a new ``LANE_ENABLE``
+value holds it low.
 
 Slice 0 of a stop owns lanes 0 to ceil(``LANES``/2) - 1 of each direction, and
 slice 1 owns the rest. A slice writes each reply into a bank of the reply's
@@ -901,8 +905,8 @@ run in parallel while ``mbist_en`` is high.
   ``mbist_en`` falls.
 - End. ``mbist_en`` low returns every engine to idle with done and fail low,
   and gives the macros back to the function. The macros' contents are then
-  undefined, which is harmless because the queues were empty. ``ready`` can
-  rise from the fifth rising ``clk`` edge after ``mbist_en`` falls.
+  undefined, which is harmless because the queues were empty. ``ready`` rises
+  again at the fifth rising ``clk`` edge after ``mbist_en`` falls.
 
 Results are read through the register ring, from ``MBIST`` at the top node and
 ``STATUS`` at each stop. The macro simulation model can plant a fault in which
