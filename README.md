@@ -187,6 +187,10 @@ Listed with their figures in `signoff/pending`, except where noted.
   partition (mutants 7, 12, 29 and 104 of its run) and at the top (mutants 6, 20, 24, 30 and 110 of its run; see the record "rri_stop 12 and rri_top 15"). The guard that keeps a write out of a full bank
   (`stop_input`, stuck at 1) can no longer be reached, since `ready` now
   counts every promised reply, so no legal stimulus tells it apart.
+- The top's bench checks that `ready` rises no earlier than the fifth `clk`
+  edge after `mbist_en` falls and within 32 `rr_clk` cycles, not that it
+  rises at the fifth edge as the interface specification's Slice port now
+  states. Not in `signoff/pending`, since no check fails.
 
 ## Layout of the repository
 
