@@ -133,7 +133,9 @@ Listed with their figures in `signoff/pending`, except where noted.
   result files, which overlap, all lie inside the partitions' 160 macro
   outlines and none at the top's ten). The partition's own DRC, which draws
   them, passes (run stop-12) and is the stand-in. This is a tool row, tried
-  again with sign-off 1.6d in run top-16. The deck draws a sample of each die's windows:
+  again with sign-off 1.6d in run top-16 and once more on the same layout in
+  a DRC-only run, which gave the same 2,890 markers, all inside the
+  partitions' macro outlines. The deck draws a sample of each die's windows:
   485 of 2,425 at the top and 69 of 345 in the partition. The other windows
   were not checked.
 - The partition's slice inputs now hold from 60 ps before its mean clock
