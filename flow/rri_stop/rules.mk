@@ -182,3 +182,13 @@ signoff-rri_stop-shift: $(STOP_SIGNOFF_INPUTS)
 # The top's shift variant reads this run's report, so a sign-off of the top
 # runs the partition's shift variant again.
 $(BUILD)/signoff/rri_stop-shift/report.json: signoff-rri_stop-shift ;
+
+# The top's levels check reads the whole run's report. When the partition's
+# whole run is a goal, the report follows it; a run of the top alone makes the
+# report only where it is missing, from the partition's layout as it stands.
+ifneq ($(filter signoff signoff-rri_stop signoff-rri_stop-func,$(MAKECMDGOALS)),)
+$(BUILD)/signoff/rri_stop/report.json: signoff-rri_stop-func ;
+else
+$(BUILD)/signoff/rri_stop/report.json: | $(STOP_SIGNOFF_INPUTS)
+	$(SIGNOFF_RUN) signoff/rri_stop.toml --out $(BUILD)/signoff/rri_stop -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+endif

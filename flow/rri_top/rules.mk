@@ -145,11 +145,17 @@ $(TOP_BUILD)/partition_power-func.toml: $(TOP_FLOW)/partition_power.py
 	@mkdir -p $(@D)
 	python3 $(TOP_FLOW)/partition_power.py func $@
 
-TOP_SIGNOFF_INPUTS := $(TOP_BUILD)/final.gds $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib
+# Every file under build/ that signoff/rri_top.toml names is made here: the
+# partition enters sign-off by its abstract, its GDS and its timing view at
+# each of the three corners, the typical one included.
+TOP_SIGNOFF_INPUTS := $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
+  $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/fakeregfile_128x64.lib \
+  $(TOP_STOP_LEF) $(STOP_CORNERS:%=$(BUILD)/rri_stop/rri_stop_%.lib) $(BUILD)/rri_stop/final.gds
 
 signoff-rri_top: signoff-rri_top-func signoff-rri_top-shift
 
-signoff-rri_top-func: $(TOP_SIGNOFF_INPUTS) $(TOP_BUILD)/partition_power-func.toml
+# The levels check reads the partition's whole sign-off report (rules of rri_stop).
+signoff-rri_top-func: $(TOP_SIGNOFF_INPUTS) $(TOP_BUILD)/partition_power-func.toml | $(BUILD)/signoff/rri_stop/report.json
 	$(SIGNOFF_RUN) signoff/rri_top.toml --out $(BUILD)/signoff/rri_top -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-rri_top-shift: $(TOP_SIGNOFF_INPUTS) $(TOP_BUILD)/partition_power-shift.toml
