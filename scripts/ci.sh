@@ -36,6 +36,7 @@ step lock signoff lock
 step check-lanes make check-lanes
 step check-xprop make check-xprop
 step check-crossing make check-crossing
+step signoff-inputs make check-signoff-inputs
 
 # PARTITION FLOW AT FULL SIZE
 # The sign-off configurations read files that the flow writes (the macro
