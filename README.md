@@ -204,7 +204,7 @@ Listed with their figures in `signoff/pending`, except where noted.
 | `model/` | Murphi models of the slot ring and the egress booking (`make model`, outside CI) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
 | `flow/` | layout stages of each level, in OpenROAD Tcl, and the hand-off views |
-| `scripts/` | own checks: floorplan, layout gate, cells, scan, flat timing and clocks, netlist simulation |
+| `scripts/` | own checks: floorplan, layout gate, cells, scan, flat timing and clocks, netlist simulation, sign-off inputs |
 | `tools/` | the tool layer: make include, synthesis script, equivalence wrapper, tool versions and notes |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, model check |
@@ -221,7 +221,9 @@ unrouted nets, router faults and negative slack, each failing unless
 `signoff/pending` lists it), hold-buffer and SLVT shares, equivalence of both
 final netlists, the chip's scan chains and phases, the scan and BIST netlist
 simulations, flat timing and clocks, the top's pins against the floorplan,
-and every own check on its bad input. It ends on a line `N passed, N failed`.
+that each sign-off run's make rule makes every file under `build/` that its
+configuration names (`make check-signoff-inputs`), and every own check on
+its bad input. It ends on a line `N passed, N failed`.
 
 `make route` builds both levels. `make handoff` gathers each level's GDS,
 LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of every mode
