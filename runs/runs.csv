@@ -78,3 +78,5 @@ top-15b,rri_top,"before 99cde79, trial",detailed route,12.0,0,4.6,1,0,5957.0,,st
 stop-12,rri_stop,99cde79,sign-off,4.5,0,11.5,0,0,9971.6,69.5,stop-12-top-15,"RTL mends and restored checks; output buffers at their pins; slice-input hold lead 60 ps; two buffers at the acknowledge synchronizer; SIGNOFF PASS, 28 passed (69.44 mW, 0.44%)"
 top-15,rri_top,99cde79,sign-off (unfinished),25.1,0,-11.0,1,0,5987.4,,stop-12-top-15,"RTL mends and restored checks; shift lead bound 50 ps; own checks and flat timing pass; whole sign-off unfinished: 18 checks pass, DRC tool row open (2,848), slack fails (output hold -11.0 ps at FF in shift at rr_out ports), electrical fails (0.365 ns slew at a shift phase-line repeater); shift variant 49.90 mW, 0.47%"
 top-16,rri_top,3db1bad,sign-off,25.7,0,3.0,1,0,5919.9,,top-16-signoff,"phase-line repeaters every 250 um, two hold buffers ahead of each ring output; SIGNOFF OPEN, 28 passed, DRC tool row open (2,890 M4.W.3, all inside partition macros); 326.4 mW, 1.59%; shift variant 49.69 mW, 0.47%"
+chip-02,rri_stop,9ef1ac6,sign-off,4.5,0,11.5,0,0,9971.6,69.5,chip-02-make-signoff,"make signoff from a clean checkout with every sign-off input made rebuilt stop-12 byte for byte, stream included; SIGNOFF PASS, 29 passed (record check now applies), 69.44 mW, 0.44%"
+chip-02,rri_top,9ef1ac6,sign-off,25.7,0,3.0,1,0,5919.9,,chip-02-make-signoff,"make signoff from a clean checkout with every sign-off input made rebuilt top-16 byte for byte, stream included; SIGNOFF OPEN, 29 passed, DRC tool row open (2,890 M4.W.3, as top-16); 326.36 mW, 1.59%; shift variant 49.69 mW, 0.47%"

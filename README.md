@@ -116,6 +116,18 @@ passed the partition's function checks in a run of their own from commit
 507f01a (`--only bench,coverage,mutants,gatesim`: mutants 27 of 30 and 19
 of 20) and in the CI dry run of commit 3db1bad.
 
+A `make -k -j 3 signoff` from a clean checkout of commit 9ef1ac6 (run
+chip-02, record "make signoff from a clean checkout, with every sign-off
+input made", 4 h 50 min) rebuilt both levels byte for byte, streams
+included, and ended with the partition on SIGNOFF PASS (29 passed, the
+record check among them) and the top on SIGNOFF OPEN (29 passed, open on the
+DRC tool row alone), with the figures above. Before that commit the top's
+sign-off rule did not make the partition's timing view at TT, which the
+top's configuration names, so a serial `make signoff` from a clean checkout
+failed each check that loads the partition's views; `make
+check-signoff-inputs`, in CI, now fails on any file that a configuration
+names and its rule does not make.
+
 The top is not signed off only for the DRC tool row. The records "rri_stop
 12 and rri_top 15: RTL mends and the restored checks" and "rri_top 16:
 ring-output hold and phase-line slew" hold the runs, the trials that led to
