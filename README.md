@@ -252,7 +252,7 @@ lets the rest run after the top's DRC tool row. A release run starts with
 
 where the lock keeps the two whole runs apart, while the variants' power and
 drop runs and the own scripts go beside them. A whole sign-off of one level
-takes one and a half to two and a half hours at eight jobs (`SIGNOFF_JOBS`). The tools that each step uses are
+takes one and a half to three and a half hours at eight jobs (`SIGNOFF_JOBS`). The tools that each step uses are
 listed in `tools/README.rst`. The project needs the machine's `signoff`
 command (version 1.6d), the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME`, Verilator, OpenROAD and KLayout, besides the
